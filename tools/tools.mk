@@ -1,0 +1,20 @@
+# Tools and their options
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+THREADS := 4
+
+# Synthesis runs one script for every level, steered by the SYNTH_ variables
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT := medium
+SYNTH_DERATE := 0.05
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Layout runs the OpenROAD Tcl of flow/
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Versions, which every stage stamp records
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null; $(PNR) -version 2>/dev/null)
