@@ -1,0 +1,10 @@
+# Top constraints, MBIST mode
+
+source [file join [file dirname [info script]] ermenek_gw.common.sdc]
+
+# Select the functional clocks, hold the scan enable low and the MBIST enable high
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports mbist_mode]
+
+source [file join [file dirname [info script]] ermenek_gw.core.sdc]
