@@ -1,0 +1,198 @@
+# Ermenek-GW build
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+SLICE := $(BUILD)/gw_slice
+TOP := $(BUILD)/ermenek_gw
+
+.PHONY: all slice-synth slice-floorplan slice-place slice-timing top-synth top-views top-floorplan top-place top-timing \
+  check-floorplan check-floorplan-top clean FORCE
+all: slice-place slice-timing top-place top-timing check-floorplan check-floorplan-top
+
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/floorplan.odb
+slice-place: $(SLICE)/placed.odb
+slice-timing: $(SLICE)/timing.func.txt $(SLICE)/timing.mbist.txt
+top-synth: $(TOP)/synth.v
+check-floorplan: $(SLICE)/floorplan.checked
+top-views: $(VIEWS)/gw_slice_slow.lib $(VIEWS)/gw_slice_fast.lib
+top-floorplan: $(TOP)/floorplan.odb
+top-place: $(TOP)/placed.odb
+top-timing: $(TOP)/timing.func.txt $(TOP)/timing.mbist.txt
+check-floorplan-top: $(TOP)/floorplan.checked
+
+# Kit views at the slow corner, for the threshold voltages in use
+VT := RVT LVT SLVT
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS := $(foreach vt,$(VT), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+LIBS := $(CELL_LIBS) $(SRAM_LIBS)
+KIT := $(LEFS) $(LIBS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Flops without a scan twin, latches, and the cells that the kit keeps out to ease routing.
+# FAx1 is barred too, because its sum output drives weakly (270 ps at the slow corner into 7 fF).
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* FAx1*
+SYNTH_DONT_USE := $(DONT_USE) SDFH* ICG*
+PNR_DONT_USE := $(DONT_USE) DFFHQN*
+
+# The package goes first
+RTL := rtl/gw_pkg.sv $(filter-out rtl/gw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Write a stamp of the inputs' contents, and leave its date alone when nothing changed
+define stamp
+	@mkdir -p $(dir $1)
+	@sha256sum $2 > $1.new
+	@echo '$3' >> $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "Inputs of $(basename $(notdir $1)) changed"; fi
+endef
+
+SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DERATE=$(SYNTH_DERATE) SYNTH_LIBS="$(CELL_LIBS)" \
+  SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+FLOW_ENV = FLOW_LEFS="$(LEFS)" FLOW_LIBS="$(LIBS)" FLOW_DONT_USE="$(PNR_DONT_USE)" \
+  FLOW_SETTINGS=flow/gw_slice.settings.tcl
+
+# Slice synthesis
+SLICE_SDC := constraints/gw_slice.func.sdc constraints/gw_slice.common.sdc constraints/gw_slice.core.sdc
+$(SLICE)/synth.stamp: FORCE
+	$(call stamp,$@,$(RTL) $(SYNTH_SCRIPT) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+$(SLICE)/synth.v: $(SLICE)/synth.stamp
+	@echo "Synthesizing gw_slice"
+	@mkdir -p $(SLICE)/logs
+	$(SYNTH_ENV) SYNTH_TOP=gw_slice SYNTH_BLACKBOXES="" SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(word 1,$(SLICE_SDC)) \
+	  SYNTH_REPORTS=$(SLICE)/reports/synth SYNTH_NETLIST=$@ $(SYNTH_RUN) > $(SLICE)/logs/synth.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/synth.log; exit 1; }
+
+# Slice floorplan: outline, SRAM columns, pins, taps, power grid and scan flops
+SLICE_FLOORPLAN := flow/slice_floorplan.tcl flow/slice_grid.tcl flow/read_kit.tcl flow/gw_slice.settings.tcl
+$(SLICE)/floorplan.stamp: $(SLICE)/synth.v FORCE
+	$(call stamp,$@,$(SLICE)/synth.v $(SLICE_FLOORPLAN) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
+	@echo "Floorplanning gw_slice"
+	@mkdir -p $(SLICE)/logs $(SLICE)/reports
+	$(FLOW_ENV) FLOW_NETLIST=$(SLICE)/synth.v FLOW_REPORTS=$(SLICE)/reports FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/slice_floorplan.tcl > $(SLICE)/logs/floorplan.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/floorplan.log; exit 1; }
+
+# Slice placement: first placement, scan chains, timing-driven placement and repair
+SLICE_PLACE := flow/slice_place.tcl flow/scan_stitch.tcl flow/read_kit.tcl flow/gw_slice.settings.tcl
+$(SLICE)/place.stamp: $(SLICE)/floorplan.odb FORCE
+	$(call stamp,$@,$(SLICE)/floorplan.odb $(SLICE_PLACE) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(SLICE)/placed.odb: $(SLICE)/place.stamp
+	@echo "Placing gw_slice"
+	$(FLOW_ENV) FLOW_INPUT=$(SLICE)/floorplan.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ \
+	  FLOW_DEF=$(SLICE)/placed.def FLOW_CHAINS=$(SLICE)/scan_chains.txt \
+	  $(PNR_RUN) flow/slice_place.tcl > $(SLICE)/logs/place.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/place.log; exit 1; }
+$(SLICE)/placed.def $(SLICE)/scan_chains.txt: $(SLICE)/placed.odb ;
+
+# Slice timing at placement, one report a mode
+$(SLICE)/timing.%.stamp: $(SLICE)/placed.odb FORCE
+	$(call stamp,$@,$(SLICE)/placed.odb flow/slice_timing.tcl constraints/gw_slice.$*.sdc $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
+$(SLICE)/timing.%.txt: $(SLICE)/timing.%.stamp
+	@echo "Timing gw_slice in mode $*"
+	$(FLOW_ENV) FLOW_INPUT=$(SLICE)/placed.odb FLOW_SDC=constraints/gw_slice.$*.sdc FLOW_MODE=$* FLOW_TIMING=$@ \
+	  $(PNR_RUN) flow/slice_timing.tcl > $(SLICE)/logs/timing.$*.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/timing.$*.log; exit 1; }
+
+# Floorplan and scan targets of the placed slice
+$(SLICE)/check.stamp: $(SLICE)/placed.def FORCE
+	$(call stamp,$@,$(SLICE)/placed.def scripts/check_floorplan.tcl flow/gw_slice.settings.tcl $(LEFS),$(TOOL_VERSIONS))
+$(SLICE)/floorplan.checked: $(SLICE)/check.stamp
+	@echo "Checking the floorplan of gw_slice"
+	$(FLOW_ENV) FLOW_DEF=$(SLICE)/placed.def $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE)/logs/check_floorplan.log
+	@grep -q "^Floorplan check passed" $(SLICE)/logs/check_floorplan.log
+	@touch $@
+
+# Top synthesis, with the slice as a black box
+TOP_SDC := constraints/ermenek_gw.func.sdc constraints/ermenek_gw.common.sdc constraints/ermenek_gw.core.sdc
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$@,$(RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(KIT),$(TOOL_VERSIONS) $(VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	@echo "Synthesizing ermenek_gw without its slices"
+	@mkdir -p $(TOP)/logs
+	$(SYNTH_ENV) SYNTH_TOP=ermenek_gw SYNTH_BLACKBOXES=gw_slice SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(word 1,$(TOP_SDC)) \
+	  SYNTH_REPORTS=$(TOP)/reports/synth SYNTH_NETLIST=$@ $(SYNTH_RUN) > $(TOP)/logs/synth.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/synth.log; exit 1; }
+
+# Slice views for the top: abstract and one timing view a corner
+VIEWS := $(SLICE)/views
+FAST_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS)) $(SRAM_LIBS)
+TOP_FLOW_ENV = $(FLOW_ENV) FLOW_SLICE_LEF=$(VIEWS)/gw_slice.lef FLOW_SLICE_LIB=$(VIEWS)/gw_slice_slow.lib
+$(VIEWS)/views.stamp: $(SLICE)/placed.odb FORCE
+	$(call stamp,$@,$(SLICE)/placed.odb flow/top/slice_views.tcl flow/read_kit.tcl $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
+$(VIEWS)/gw_slice_slow.lib: $(VIEWS)/views.stamp
+	@echo "Writing the slice abstract and slow view"
+	@mkdir -p $(SLICE)/logs
+	$(FLOW_ENV) FLOW_INPUT=$(SLICE)/placed.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_CORNER=slow FLOW_LIB=$@ \
+	  FLOW_LEF=$(VIEWS)/gw_slice.lef $(PNR_RUN) flow/top/slice_views.tcl > $(SLICE)/logs/views.slow.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/views.slow.log; exit 1; }
+$(VIEWS)/gw_slice.lef: $(VIEWS)/gw_slice_slow.lib ;
+$(VIEWS)/gw_slice_fast.lib: $(VIEWS)/views.stamp
+	@echo "Writing the slice fast view"
+	@mkdir -p $(SLICE)/logs
+	$(FLOW_ENV) FLOW_LIBS="$(FAST_LIBS)" FLOW_INPUT=$(SLICE)/placed.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_CORNER=fast \
+	  FLOW_LIB=$@ $(PNR_RUN) flow/top/slice_views.tcl > $(SLICE)/logs/views.fast.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/views.fast.log; exit 1; }
+
+# Top floorplan: outline, slices, pins, regions, power grid and scan flops
+TOP_FLOORPLAN := flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl flow/top/pins.tcl \
+  flow/top/regions.tcl flow/top/settings.tcl flow/read_kit.tcl
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(VIEWS)/gw_slice_slow.lib FORCE
+	$(call stamp,$@,$(TOP)/synth.v $(VIEWS)/gw_slice.lef $(VIEWS)/gw_slice_slow.lib $(TOP_FLOORPLAN) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	@echo "Floorplanning ermenek_gw"
+	@mkdir -p $(TOP)/logs
+	$(TOP_FLOW_ENV) FLOW_NETLIST=$(TOP)/synth.v FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/top/floorplan.tcl > $(TOP)/logs/floorplan.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/floorplan.log; exit 1; }
+$(TOP)/bumps.csv $(TOP)/power_sources.toml: $(TOP)/floorplan.odb ;
+
+# Top placement: first placement, scan chains, timing-driven placement and repair
+TOP_PLACE := flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/settings.tcl flow/read_kit.tcl
+$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$@,$(TOP)/floorplan.odb $(TOP_PLACE) $(TOP_SDC) $(VIEWS)/gw_slice_slow.lib $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/placed.odb: $(TOP)/place.stamp
+	@echo "Placing ermenek_gw"
+	$(TOP_FLOW_ENV) FLOW_INPUT=$(TOP)/floorplan.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
+	  FLOW_DEF=$(TOP)/placed.def FLOW_CHAINS=$(TOP)/scan_chains.txt \
+	  $(PNR_RUN) flow/top/place.tcl > $(TOP)/logs/place.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/place.log; exit 1; }
+$(TOP)/placed.def $(TOP)/scan_chains.txt: $(TOP)/placed.odb ;
+
+# Top timing at placement, one report a mode
+$(TOP)/timing.%.stamp: $(TOP)/placed.odb FORCE
+	$(call stamp,$@,$(TOP)/placed.odb flow/top/timing.tcl constraints/ermenek_gw.$*.sdc $(TOP_SDC) $(VIEWS)/gw_slice_slow.lib $(KIT),$(TOOL_VERSIONS))
+$(TOP)/timing.%.txt: $(TOP)/timing.%.stamp
+	@echo "Timing ermenek_gw in mode $*"
+	$(TOP_FLOW_ENV) FLOW_INPUT=$(TOP)/placed.odb FLOW_SDC=constraints/ermenek_gw.$*.sdc FLOW_MODE=$* FLOW_TIMING=$@ \
+	  $(PNR_RUN) flow/top/timing.tcl > $(TOP)/logs/timing.$*.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/timing.$*.log; exit 1; }
+
+# Floorplan and scan targets of the placed top
+$(TOP)/check.stamp: $(TOP)/placed.def FORCE
+	$(call stamp,$@,$(TOP)/placed.def scripts/check_floorplan_top.tcl flow/top/settings.tcl $(TOP_SDC) $(VIEWS)/gw_slice.lef $(VIEWS)/gw_slice_slow.lib $(LEFS),$(TOOL_VERSIONS))
+$(TOP)/floorplan.checked: $(TOP)/check.stamp
+	@echo "Checking the floorplan of ermenek_gw"
+	$(TOP_FLOW_ENV) FLOW_DEF=$(TOP)/placed.def FLOW_SDC=$(word 1,$(TOP_SDC)) \
+	  $(PNR_RUN) scripts/check_floorplan_top.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
+	@grep -q "^Floorplan check passed" $(TOP)/logs/check_floorplan.log
+	@touch $@
+
+clean:
+	rm -rf $(SLICE) $(TOP)
+
+.PRECIOUS: $(SLICE)/timing.%.stamp $(TOP)/timing.%.stamp
+
+FORCE:

@@ -1,0 +1,27 @@
+# Slice placement
+
+source $::env(FLOW_SETTINGS)
+source [file join [file dirname [info script]] read_kit.tcl]
+read_db $::env(FLOW_INPUT)
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+
+# Buffer the ports
+buffer_ports -buffer_cell $place(port_buffer)
+
+# Place once to find where the flops lie, then stitch the chains
+global_placement -density $place(density)
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Place again, driven by timing, with the chains in
+global_placement -timing_driven -incremental -density $place(density)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+write_db $::env(FLOW_OUTPUT)
+write_def $::env(FLOW_DEF)
