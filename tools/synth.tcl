@@ -42,7 +42,11 @@ if {[llength $gates]} {
 # Add a late derate beyond that of the SDC, since placement loses more than the estimate shows
 set_layout_estimate -figures [list derate $::env(SYNTH_DERATE)]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-synthesize -effort $::env(SYNTH_EFFORT)
+
+# Keep the inner stages beside the netlist, as hints for the equivalence check
+set stages [file join [file dirname $::env(SYNTH_NETLIST)] stages]
+file delete -force $stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages
 
 # Write the reports and the flat netlist
 report_results > $reports/results.txt
