@@ -10,7 +10,7 @@ TOP := $(BUILD)/ermenek_gw
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-timing top-synth top-views top-floorplan top-place top-timing \
   check-floorplan check-floorplan-top clean FORCE
-all: slice-place slice-timing top-place top-timing check-floorplan check-floorplan-top
+all: slice-place slice-timing top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
@@ -191,8 +191,10 @@ $(TOP)/floorplan.checked: $(TOP)/check.stamp
 	@touch $@
 
 clean:
-	rm -rf $(SLICE) $(TOP)
+	rm -rf $(SLICE) $(TOP) $(BUILD)/equiv
 
 .PRECIOUS: $(SLICE)/timing.%.stamp $(TOP)/timing.%.stamp
 
 FORCE:
+
+include tools/equiv.mk
