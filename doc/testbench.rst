@@ -1,0 +1,288 @@
+Top-level testbench
+===================
+
+The testbench ``ermenek_gw_tb`` drives every port of ``ermenek_gw`` and checks
+every result against a reference model written from the interface
+specification. It never looks inside the design instance ``dut``, overrides
+no parameter and writes no file, so the same bench runs on the RTL and on
+every netlist.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/gw_model_pkg.sv``
+     - The reference model: window parser with every punt reason, locator
+       match, SID ways, route groups with their hashes, adjacency, and the
+       704-bit rewrite. The class ``gw_shadow`` holds the tables of the four
+       slices as software wrote them, with a log of recent table commands.
+   * - ``tb/gw_bench_pkg.sv``
+     - A repeatable random generator, the window builder, table entry
+       encoders, and table plans (the table contents and the flows that use
+       them).
+   * - ``tb/ermenek_gw_tb.sv``
+     - Clocks and resets, one header driver and one result monitor for each
+       pipe, the pass-through check, an AHB-Lite master with the bus around
+       the target, and the runs.
+   * - ``tb/models/fakeram_256x64.v``, ``tb/models/fakeram_256x128.v``
+     - The project's SRAM models.
+
+The clocks are ``core_clk`` at ``+period_ns`` (0.7407 ns by default), ``hclk``
+at 2.0 ns with a phase drawn from the seed, and ``scan_clk`` at 10 ns.
+``test_mode`` and ``scan_en`` stay low. Inputs change on the rising edge of
+their clock and outputs are sampled on it, so the bench behaves the same on
+RTL and on netlists without delays.
+
+Each header driver keeps a beat offered until it is taken. When it sees the
+last beat taken it records edge 0 and an expected entry holding the window.
+The monitor takes results in order, checks that a result offered but not
+taken stays unchanged, and compares each taken result with the model.
+``pass_out`` is compared with ``pass_in`` of three cycles before in every
+cycle, through every reset.
+
+Table writes and the model
+--------------------------
+
+Every COMMAND write that the target takes is applied at once to the shadow
+tables and numbered. A command counts as ended when a later STATUS read
+shows busy low, or when a later STAGE or COMMAND write completes. A packet
+reads five table groups in pipeline order (locators with the group settings,
+SID ways, route groups, adjacency, rewrite settings). Its result is accepted
+when some choice of versions, one for each read and never decreasing along
+the pipe, reproduces it exactly. The lowest version is the last command ended
+before edge 0. The highest is the last command issued within 18 cycles after
+edge 0, or before the result was first offered for the rewrite settings. Each
+read therefore sees a whole old or a whole new entry. A torn entry, an entry
+mixed across two commands, or a lookup that sees a command out of order fails.
+Per pipe, each read group never returns to an older version than an earlier
+packet saw.
+
+A clear is numbered like a command. After a core reset the shadow is
+cleared whole. After MBIST, once ``mbist_mode`` falls, only the SRAM tables
+are cleared, and a command that was held for the clear is applied again after
+it. The tables as they stood before the last clear are kept, so a window
+admitted before ``mbist_mode`` rose is still checked against them. An
+AHB-Lite reset clears STATUS, so busy low no longer shows that a command has
+ended; the bench then takes every command as ended 200 cycles later.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``. Every run
+has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
+``$error``. Progress lines start with ``BENCH``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``workload``
+     - Loads a realistic table (eleven locators from /24 to /64, one nested,
+       one not valid, one too long; SID entries in both ways; all groups
+       with both families and equal lengths; 48 adjacencies) and sends one
+       header every three cycles on every pipe with ``rwN_ready`` high. It
+       prints ``FIGURE packet_interval_cycles`` (the worst pipe's steady
+       interval between results) and ``FIGURE header_to_rewrite_cycles``
+       (the largest latency, counted as in the interface specification,
+       section Flow control and timing), and fails below 80% forwarded.
+     - throughput and latency, R8, M4
+   * - ``backpressure``
+     - Random ``rwN_ready`` and random gaps in phases of 250 cycles, with
+       some short and long windows. Every window must give exactly one
+       result, in order.
+     - section Flow control and timing
+   * - ``tables``
+     - 70 table, locator and configuration commands under full-rate traffic
+       with random spacing, so that commits land in every cycle of a
+       packet's passage. Some use a partial slice mask, some name no table.
+     - R3, R6, R7, section Tables and configuration
+   * - ``punt``
+     - Directed windows for every punt reason 1 to 14, each followed by a
+       forwarded window: short and long windows, tags, SRH faults, TLVs,
+       inner IPv4 options, fields just inside and just past byte 191,
+       End.DT4 and End.DT6 with segments left, the wrong inner family with a
+       route that would hit, and entries that must not hit. A locator of
+       length 0 is then added. The bench checks that the model gives the
+       intended reason and that every reason was seen.
+     - section Headers, section Lookup, M1, M2, M5
+   * - ``ahb``
+     - Reset values, STAGE read back, the two-cycle ERROR response for every
+       bad size, unaligned and unmapped address and read-only register with
+       nothing changed, IDLE and BUSY, SEQ, a transfer held while another
+       target inserts waits, busy after a COMMAND write, waits on STAGE and
+       COMMAND writes while busy, back-to-back table writes under traffic,
+       and an MBIST command with ``mbist_mode`` low.
+     - section AHB-Lite registers, R3
+   * - ``mbist``
+     - Raises ``mbist_mode`` under traffic and runs MBIST on good memories.
+       Prints ``FIGURE mbist_cycles`` (from the COMMAND write's data phase to
+       the first STATUS read showing done). A second run after
+       ``mbist_mode`` fell and rose must not show done before its own
+       result. A table command written after the run must stay busy until
+       ``mbist_mode`` falls, and the tables are then cleared and rewritten.
+     - section MBIST, R2, R6
+   * - ``mbist_fail``
+     - One SRAM is stuck (``+sram_stuck``). The run checks the fail bit in
+       the right MBIST_FAILn register, STATUS failed, the clear by an
+       AHB-Lite reset with a read in its first cycle, and then a core reset
+       or an AHB-Lite reset in each cycle of the result's crossing after
+       ``mbist_mode`` falls. Every read must show the run going, cleared, or
+       the whole result.
+     - section MBIST, section Resets, R3, R6
+   * - ``mbist_traffic``
+     - Raises ``mbist_mode`` and starts MBIST under full-rate traffic. Every
+       window admitted before is delivered and checked. ``mbist_mode`` falls
+       in mid-run (done and aborted), a table command is offered at once,
+       and traffic and table writes go on after the clear. Last,
+       ``mbist_mode`` falls right after the COMMAND write, before the run
+       starts.
+     - R2, R4
+   * - ``resets``
+     - A core reset alone in mid-traffic, with a header and a COMMAND write
+       in the first cycle after it; a core reset in each beat of a header;
+       an AHB-Lite reset alone in mid-traffic with a write and a read in its
+       first cycle; both together; an AHB-Lite reset and a core reset in
+       each cycle of a table-write crossing. Every reset has the
+       specification's minimum length, and the core reset starts at a
+       random phase.
+     - section Resets, R1, R2, R3, M1, M3
+
+Outcomes that the specification leaves open
+-------------------------------------------
+
+Some cases allow more than one outcome. The bench accepts these outcomes and
+no others.
+
+* The latency of 15 cycles is checked whenever the port buffer is empty,
+  that is when no beat of the pipe has waited and no short window has been
+  taken since the pipe last idled for two cycles. Otherwise a window may take
+  up to the limit of 17.
+* A window whose last beat was taken less than two cycles after
+  ``mbist_mode`` rose is admitted. It must have its result before MBIST
+  starts, and it sees the tables as they were before the clear even when
+  ``mbist_mode`` falls first. A window that the port buffer completes later
+  may wait for the end of MBIST and the clear, and is then checked against
+  the cleared tables.
+* When ``mbist_mode`` falls before the controller has started the run, the
+  collars never took the SRAMs, and the slices may keep the tables or clear
+  them. The bench tells the two apart by whether a window is taken within 256
+  cycles, and then checks every result against that outcome.
+* A core reset in the crossing of a table command ends in one of two ways.
+  If STATUS stays busy past the clear, the command must be carried out after
+  it. If busy falls during the reset, the command is lost with the clear. A
+  reset that begins less than 10 cycles after the COMMAND write's data phase
+  comes before the core side can have committed anything, so the command
+  must then be carried out after the clear.
+* STATUS may show done while busy is still high, since the command ends
+  after the result is copied.
+
+Plusargs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+test=NAME``
+     - ``workload``
+     - the run
+   * - ``+seed=N``
+     - 1
+     - seed of every random choice, and of the ``hclk`` phase
+   * - ``+period_ns=X``
+     - 0.7407
+     - ``core_clk`` period
+   * - ``+packets=N``
+     - 1600
+     - windows in the workload
+   * - ``+phases=N``
+     - 24
+     - back-pressure phases
+   * - ``+commands=N``
+     - 70
+     - table commands in the ``tables`` run
+   * - ``+sram_stuck=TEXT``
+     - none
+     - read by the SRAM models: the instance whose name contains TEXT reads
+       data bit 3 as 1
+   * - ``+stuck_slice=N``, ``+stuck_bit=B``
+     - none
+     - the slice and the fail bit that ``+sram_stuck`` names; ``mbist_fail``
+       fails without them
+   * - ``+watchdog_cycles=N``
+     - 400000
+     - ``core_clk`` cycles before the watchdog ends the run
+
+The sign-off runs are:
+
+.. code-block:: text
+
+   +test=workload +seed=1
+   +test=backpressure +seed=2
+   +test=tables +seed=3
+   +test=punt +seed=4
+   +test=ahb +seed=5
+   +test=mbist +seed=6
+   +test=mbist_fail +seed=7 +sram_stuck=u_slice2.u_lookup.u_route.g_group[3]. +stuck_slice=2 +stuck_bit=5
+   +test=mbist_traffic +seed=8
+   +test=resets +seed=9
+
+Route group 3 of slice 2 is fail bit 5 of MBIST_FAIL2. The instance path
+follows the RTL hierarchy, so you must change it together with the RTL.
+
+Running it
+----------
+
+The sources are the RTL package first, the RTL, the SRAM models, the model
+package, the bench package and the bench. The clock gate and clock mux
+wrappers instantiate ASAP7 cells, so a simulation outside sign-off also needs
+the platform's cell models (``$FLOW_HOME/platforms/asap7/verilog/stdcell``)
+as libraries.
+
+.. code-block:: sh
+
+   cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+   printf '%s\n' rtl/gw_pkg.sv rtl/*.sv tb/models/*.v model/gw_model_pkg.sv \
+      tb/gw_bench_pkg.sv tb/ermenek_gw_tb.sv | awk '!seen[$0]++' > build/bench/files.f
+   for f in SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020; do
+     echo "-v $cells/asap7sc7p5t_$f.v"
+   done >> build/bench/files.f
+
+   verilator --binary --timing -Wno-fatal -j 4 --top-module ermenek_gw_tb \
+     -f build/bench/files.f --Mdir build/bench/obj -o ermenek_gw_tb
+   build/bench/obj/ermenek_gw_tb +test=tables +seed=3 +period_ns=0.7407
+
+The four-state simulator named in ``tools/README.rst`` takes the same list
+and the same plusargs. The nine runs take about 12 s together in Verilator.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Specification
+     - Measured
+   * - ``packet_interval_cycles``
+     - ``workload``
+     - 3
+     - 3.00
+   * - ``header_to_rewrite_cycles``
+     - ``workload``
+     - 15, limit 17
+     - 15
+   * - ``mbist_cycles``
+     - ``mbist``
+     - under 50,000
+     - 5,162
