@@ -58,8 +58,10 @@ set_max_delay -ignore_clock_latency 740.7 -from [get_clocks core_clk] -to [get_c
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# Scan chain ends on the west edge, which these modes time like the rewrites
-set_input_delay {*}$core_outside -max 300 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 300 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Scan chain ends on the west edge. With scan_en held low no flop takes its scan input,
+# so the chain ends carry no data in these modes. Bound their wires to one core period,
+# as for an asynchronous port, and leave hold unchecked.
+set_max_delay -ignore_clock_latency 740.7 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 740.7 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

@@ -35,8 +35,10 @@ set_output_delay {*}$outside -min 0 $middle_out
 set_input_delay {*}$outside -max 200 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Scan chain ends, which these modes time like the other middle ports
-set_input_delay {*}$outside -max 220 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 250 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Scan chain ends. With scan_en held low no flop takes its scan input, so the chain
+# ends carry no data in these modes. Bound their wires to one core period, as for an
+# asynchronous port, and leave hold unchecked.
+set_max_delay -ignore_clock_latency 740.7 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 740.7 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
