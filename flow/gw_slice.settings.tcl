@@ -47,6 +47,9 @@ set place(density) 0.70
 set place(port_buffer) BUFx3_ASAP7_75t_R
 set place(signal_layers) M2-M6
 set place(clock_layers) M4-M6
+# The setup repair aims 20 ps past zero, to leave room for the clock tree and the routes.
+set place(setup_margin) 20
+set place(repair_passes) 10
 
 # Timing reports
 set timing(endpoints) 2000

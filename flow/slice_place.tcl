@@ -20,6 +20,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -timing_driven -incremental -density $place(density)
 estimate_parasitics -placement
 repair_design
+
+# Repair setup on the placement, then legalize what the repair moved
+repair_timing -setup -setup_margin $place(setup_margin) -max_passes $place(repair_passes)
 detailed_placement
 check_placement
 

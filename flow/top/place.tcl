@@ -10,6 +10,15 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
+# Note the cells that the floorplan fenced into the port regions
+set block [ord::get_db_block]
+set fenced [dict create]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    dict set fenced [$inst getName] 1
+  }
+}
+
 # Place once to find where the flops lie, then stitch the chains
 global_placement -density $place(density)
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -18,6 +27,23 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -timing_driven -incremental -density $place(density)
 estimate_parasitics -placement
 repair_design
+
+# Repair setup on the placement
+repair_timing -setup -setup_margin $place(setup_margin) -max_passes $place(repair_passes)
+
+# Take the buffers that the repairs added out of the port regions. They join the group
+# of the cell that they buffer, and the legalizer would then pull a repeater of a long
+# wire to a slice back into its region, up to 140 um off its place.
+set released 0
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    if {![dict exists $fenced [$inst getName]]} {
+      $group removeInst $inst
+      incr released
+    }
+  }
+}
+puts "place: released $released repair cells from the port regions"
 detailed_placement
 check_placement
 
