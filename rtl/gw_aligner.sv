@@ -152,7 +152,7 @@ module gw_aligner
   // Stage B: fields that lie in beats 0 and 1
   logic [127:0] sid_low;
   logic [127:0] dst_low;
-  logic [15:0]  src_fold_low;
+  logic [31:0]  src_words_low;
   logic [15:0]  ports_fold_low;
   logic [7:0]   protocol_low;
   logic         version_bad_low;
@@ -191,7 +191,7 @@ module gw_aligner
     .inner4      (inner4_a),
     .inner6      (inner6_a),
     .dst         (dst_low),
-    .src_fold    (src_fold_low),
+    .src_words   (src_words_low),
     .ports_fold  (ports_fold_low),
     .protocol    (protocol_low),
     .version_bad (version_bad_low),
@@ -209,7 +209,7 @@ module gw_aligner
   always_ff @(posedge stage_b_clk) begin
     sid_b <= sid_low;
     dst_b <= dst_low;
-    src_fold_b <= src_fold_low;
+    src_fold_b <= src_words_low[31:16] ^ src_words_low[15:0];
     ports_fold_b <= ports_fold_low;
     protocol_b <= protocol_low;
     version_bad_b <= version_bad_low;
@@ -224,7 +224,7 @@ module gw_aligner
   // edge after the next window's beat 0 loads, which is after edge 2.
   logic [127:0] sid_high;
   logic [127:0] dst_high;
-  logic [15:0]  src_fold_high;
+  logic [31:0]  src_words_high;
   logic [15:0]  ports_fold_high;
   logic [7:0]   protocol_high;
   logic         version_bad_high;
@@ -239,6 +239,7 @@ module gw_aligner
   logic [3:0]   reason;
   logic         stage_c_clk;
   logic [15:0]  src_fold_c;
+  logic [31:0]  src_words_c;
   logic [15:0]  ports_fold_c;
   logic [7:0]   protocol_c;
   logic         transport_c;
@@ -264,7 +265,7 @@ module gw_aligner
     .inner4      (inner4_a),
     .inner6      (inner6_a),
     .dst         (dst_high),
-    .src_fold    (src_fold_high),
+    .src_words   (src_words_high),
     .ports_fold  (ports_fold_high),
     .protocol    (protocol_high),
     .version_bad (version_bad_high),
@@ -329,7 +330,10 @@ module gw_aligner
     a2_sl <= left_a;
     a2_family <= family_a;
     strip_c <= strip;
-    src_fold_c <= src_fold_b ^ src_fold_high;
+    // Finish the fold of the source words from beat 2 in stage D, where it
+    // is off the path through the slot pick.
+    src_fold_c <= src_fold_b;
+    src_words_c <= src_words_high;
     ports_fold_c <= ports_fold_b ^ ports_fold_high;
     protocol_c <= protocol_b | protocol_high;
     transport_c <= transport;
@@ -349,8 +353,8 @@ module gw_aligner
 
   always_ff @(posedge clk) begin
     if (a2_valid) begin
-      a3_flow_hash <= src_fold_c ^ dst_fold ^ {8'h00, protocol_c} ^
-                      (ports_fold_c & {16{transport_c}});
+      a3_flow_hash <= src_fold_c ^ src_words_c[31:16] ^ src_words_c[15:0] ^ dst_fold ^
+                      {8'h00, protocol_c} ^ (ports_fold_c & {16{transport_c}});
     end
   end
 

@@ -22,9 +22,13 @@ module gw_hdr_input (
   output logic          front_busy
 );
 
+  localparam int GROUPS = 8;
+
   logic [1:0][512:0] skid_q;
   logic [1:0]        skid_count_q;
   logic              skid_read_q;
+  logic [GROUPS-1:0] head_port_q;
+  logic [GROUPS-1:0] head_entry_q;
   logic              skid_write_q;
   logic              port_open_q;
   logic [1:0]        beat_q;
@@ -51,7 +55,25 @@ module gw_hdr_input (
   assign skid_empty = skid_count_q == 2'd0;
   assign head_valid = skid_empty ? port_take : 1'b1;
   assign head_last = skid_empty ? hdr_last : skid_q[skid_read_q][512];
-  assign head_data = skid_empty ? hdr_data : skid_q[skid_read_q][511:0];
+
+  // Copy the head select once for every 64 data bits, because one flop
+  // cannot drive the select of the whole beat within a core cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_port_q <= '1;
+      head_entry_q <= '0;
+    end else begin
+      head_port_q <= {GROUPS{skid_count_next == 2'd0}};
+      if (skid_pop) begin
+        head_entry_q <= ~head_entry_q;
+      end
+    end
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_head
+    assign head_data[64*group +: 64] = head_port_q[group] ? hdr_data[64*group +: 64] :
+                                       skid_q[head_entry_q[group]][64*group +: 64];
+  end
 
   // Accept the head beat
   // A window may only start while intake is open, and a short window may

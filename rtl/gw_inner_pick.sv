@@ -10,7 +10,7 @@ module gw_inner_pick #(
   input  logic [SLOTS-1:0]    inner4,
   input  logic [SLOTS-1:0]    inner6,
   output logic [127:0]        dst,
-  output logic [15:0]         src_fold,
+  output logic [31:0]         src_words,
   output logic [15:0]         ports_fold,
   output logic [7:0]          protocol,
   output logic                version_bad,
@@ -95,13 +95,8 @@ module gw_inner_pick #(
     end
   end
 
-  // Fold the flow fields to 16 bits
-  always_comb begin
-    src_fold = '0;
-    for (int index = 0; index < 8; index++) begin
-      src_fold = src_fold ^ picked.src[127-16*index -: 16];
-    end
-  end
+  // Fold the source to 32 bits and the ports to 16
+  assign src_words = picked.src[127:96] ^ picked.src[95:64] ^ picked.src[63:32] ^ picked.src[31:0];
 
   assign ports_fold = picked.ports[31:16] ^ picked.ports[15:0];
   assign dst = picked.dst;
