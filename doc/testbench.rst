@@ -101,16 +101,23 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
    * - ``tables``
      - 70 table, locator and configuration commands under full-rate traffic
        with random spacing, so that commits land in every cycle of a
-       packet's passage. Some use a partial slice mask, some name no table.
+       packet's passage. They rewrite the rewrite settings, group lengths
+       and enables (some beyond 32 or 64), the nested locators 0 and 8 and
+       other locators (some beyond 64 or not valid), SID entries, routes and
+       adjacencies. Some use a partial slice mask, some name no table. The
+       run fails unless windows had a COMMAND written in every cycle from 16
+       before their edge 0 to 12 after it.
      - R3, R6, R7, section Tables and configuration
    * - ``punt``
      - Directed windows for every punt reason 1 to 14, each followed by a
        forwarded window: short and long windows, tags, SRH faults, TLVs,
        inner IPv4 options, fields just inside and just past byte 191,
        End.DT4 and End.DT6 with segments left, the wrong inner family with a
-       route that would hit, and entries that must not hit. A locator of
-       length 0 is then added. The bench checks that the model gives the
-       intended reason and that every reason was seen.
+       route that would hit, entries that must not hit, an IPv4 group of
+       length 33, and an inner header that starts past byte 191. A locator
+       of length 0 and an IPv6 group of length 65 are then added. The bench
+       checks that the model gives the intended reason and that every reason
+       was seen.
      - section Headers, section Lookup, M1, M2, M5
    * - ``ahb``
      - Reset values, STAGE read back, the two-cycle ERROR response for every
@@ -129,12 +136,15 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
        ``mbist_mode`` falls, and the tables are then cleared and rewritten.
      - section MBIST, R2, R6
    * - ``mbist_fail``
-     - One SRAM is stuck (``+sram_stuck``). The run checks the fail bit in
-       the right MBIST_FAILn register, STATUS failed, the clear by an
-       AHB-Lite reset with a read in its first cycle, and then a core reset
-       or an AHB-Lite reset in each cycle of the result's crossing after
+     - The SRAMs that ``+sram_stuck`` names fail. The run checks the fail
+       bit in the right MBIST_FAILn register and no other, STATUS failed, a
+       run aborted after the fail was found, and the clear by an AHB-Lite
+       reset with a read in its first cycle. It then puts a core reset or an
+       AHB-Lite reset in each cycle of the result's crossing after
        ``mbist_mode`` falls. Every read must show the run going, cleared, or
-       the whole result.
+       the whole result. One sign-off run makes route group 3 fail in every
+       slice and sweeps the resets; another makes one adjacency half of
+       slice 1 fail and leaves the sweep out.
      - section MBIST, section Resets, R3, R6
    * - ``mbist_traffic``
      - Raises ``mbist_mode`` and starts MBIST under full-rate traffic. Every
@@ -182,6 +192,9 @@ no others.
   must then be carried out after the clear.
 * STATUS may show done while busy is still high, since the command ends
   after the result is copied.
+* An inner header that starts past byte 191 has no version byte to check.
+  The model punts it with WINDOW, since that byte is needed, unless the
+  inner type taken from the SRH is already wrong (BAD_INNER).
 
 Plusargs
 --------
@@ -214,10 +227,13 @@ Plusargs
      - none
      - read by the SRAM models: the instance whose name contains TEXT reads
        data bit 3 as 1
-   * - ``+stuck_slice=N``, ``+stuck_bit=B``
+   * - ``+stuck_slices=MASK``, ``+stuck_bit=B``
      - none
-     - the slice and the fail bit that ``+sram_stuck`` names; ``mbist_fail``
-       fails without them
+     - the slices (a decimal mask) and the fail bit of the SRAMs that
+       ``+sram_stuck`` names; ``mbist_fail`` fails without them
+   * - ``+sweep=0``
+     - 1
+     - ``mbist_fail`` leaves out the resets across the result's crossing
    * - ``+watchdog_cycles=N``
      - 400000
      - ``core_clk`` cycles before the watchdog ends the run
@@ -232,12 +248,15 @@ The sign-off runs are:
    +test=punt +seed=4
    +test=ahb +seed=5
    +test=mbist +seed=6
-   +test=mbist_fail +seed=7 +sram_stuck=u_slice2.u_lookup.u_route.g_group[3]. +stuck_slice=2 +stuck_bit=5
+   +test=mbist_fail +seed=7 +sram_stuck=u_route.g_group[3]. +stuck_slices=15 +stuck_bit=5
    +test=mbist_traffic +seed=8
    +test=resets +seed=9
+   +test=mbist_fail +seed=10 +sram_stuck=u_slice1.u_lookup.u_adjacency.g_half[1]. +stuck_slices=2 +stuck_bit=11 +sweep=0
+   +test=tables +seed=11
 
-Route group 3 of slice 2 is fail bit 5 of MBIST_FAIL2. The instance path
-follows the RTL hierarchy, so you must change it together with the RTL.
+Route group 3 is fail bit 5, and adjacency half 1 is fail bit 11 (G + 3).
+The instance paths follow the RTL hierarchy, so you must change them
+together with the RTL.
 
 Running it
 ----------
@@ -262,7 +281,8 @@ as libraries.
    build/bench/obj/ermenek_gw_tb +test=tables +seed=3 +period_ns=0.7407
 
 The four-state simulator named in ``tools/README.rst`` takes the same list
-and the same plusargs. The nine runs take about 12 s together in Verilator.
+and the same plusargs. The eleven runs take about 14 s together in
+Verilator.
 
 Figures
 -------

@@ -1319,7 +1319,7 @@ module ermenek_gw_tb;
           if (main_rng.chance(50)) begin
             entry[96 + number] = ~entry[96 + number];
           end else begin
-            entry[8 * number +: 7] = 7'(main_rng.below(65));
+            entry[8 * number +: 7] = 7'(main_rng.below(70));
           end
         end
       end
@@ -1328,9 +1328,12 @@ module ermenek_gw_tb;
         target = TARGET_LOCATOR;
         index = int'(sid.locator);
         number = plan.locator_length[index];
+        if ((index == 0 || index == 8) && main_rng.chance(50)) begin
+          number = 40 + 4 * main_rng.below(7);
+        end
         case (main_rng.below(6))
           0: entry = locator_entry(plan.locator_prefix[index], number - 8, 1'b1);
-          1: entry = locator_entry(plan.locator_prefix[index], (number <= 56) ? number + 8 : number, 1'b1);
+          1: entry = locator_entry(plan.locator_prefix[index], number + 8, 1'b1);
           2: entry = locator_entry(plan.locator_prefix[index], number, 1'b0);
           default: entry = locator_entry(plan.locator_prefix[index], number, 1'b1);
         endcase
@@ -1386,16 +1389,22 @@ module ermenek_gw_tb;
     entry_t entry;
     int kind;
     string line;
+    sid_plan_t hot [$];
     commands = 70;
     void'($value$plusargs("commands=%d", commands));
     plan.make_realistic(main_rng, 3, 2, 24, 1'b0);
     power_on();
     load_plan(1'b0);
 
-    // Keep a few flows so that most packets use the entries being rewritten
-    while (plan.sids.size() > 4) begin
-      void'(plan.sids.pop_front());
+    // Keep a few flows so that most packets use the entries being rewritten, among them the nested
+    // locators 0 and 8
+    hot.delete();
+    foreach (plan.sids[k]) begin
+      if (plan.sids[k].locator == 4'd0 || plan.sids[k].locator == 4'd8 || main_rng.chance(10)) begin
+        hot.push_back(plan.sids[k]);
+      end
     end
+    plan.sids = hot;
     traffic(1'b1);
     wait_results(100);
     $display("BENCH %0d table commands under traffic", commands);
@@ -1430,20 +1439,19 @@ module ermenek_gw_tb;
   endtask
 
   // Punt reasons
-  int case_pipe;
   int cases_sent [16];
 
+  // Send a directed window on every pipe, since each slice has its own logic
   function automatic void send_case(int intended, window_t window, int beats, string what);
     result_t model;
-    int p;
-    p = case_pipe;
-    case_pipe = (case_pipe + 1) % 4;
-    model = shadow.lookup_now(p, window, beats == 3);
-    if (int'(model.reason) != intended) begin
-      fail($sformatf("case %s: meant to give reason %0d, the model gives %0d", what, intended, model.reason));
+    for (int p = 0; p < 4; p++) begin
+      model = shadow.lookup_now(p, window, beats == 3);
+      if (int'(model.reason) != intended) begin
+        fail($sformatf("case %s: meant to give reason %0d, the model gives %0d", what, intended, model.reason));
+      end
+      directed_window[p].push_back(window);
+      directed_beats[p].push_back(beats);
     end
-    directed_window[p].push_back(window);
-    directed_beats[p].push_back(beats);
     cases_sent[intended]++;
   endfunction
 
@@ -1511,10 +1519,12 @@ module ermenek_gw_tb;
     logic [15:0] default_function;
     logic [63:0] key;
     bit placed;
+    entry_t entry;
+    window_t window;
+    result_t model;
     int beats [4];
 
     plan.make_realistic(main_rng, 3, 2, 16, 1'b1);
-    case_pipe = 0;
     for (int k = 0; k < 16; k++) begin
       cases_sent[k] = 0;
     end
@@ -1700,6 +1710,26 @@ module ermenek_gw_tb;
     send_packet(6, packet, "inner type 17 with the inner header past the window");
     send_packet(0, placed_packet(1'b1, 10, 1'b1, 8'd6), "IPv6 ports ending at byte 189");
 
+    // Every inner offset with and without a tag, both families, with and without L4 ports
+    for (int tag = 0; tag < 2; tag++) begin
+      for (int length = -1; length <= 17; length++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          if (length < 0) begin
+            packet = placed_packet(tag == 1, 2, kind >= 2, (kind % 2 == 0) ? 8'd17 : 8'd47);
+            packet.with_srh = 1'b0;
+            packet.outer_next = (kind >= 2) ? 8'd41 : 8'd4;
+            packet.outer_destination = packet.segments[0];
+          end else begin
+            packet = placed_packet(tag == 1, (length < 2) ? 2 : length, kind >= 2,
+                                   (kind % 2 == 0) ? ((length % 2 == 0) ? 8'd6 : 8'd17) : 8'd47);
+          end
+          window = build_window(packet, main_rng.bits1536());
+          model = shadow.lookup_now(0, window, 1'b1);
+          send_case(int'(model.reason), window, 3, "inner offset sweep");
+        end
+      end
+    end
+
     // NO_LOCATOR
     for (int k = 0; k < 3; k++) begin
       packet = plan.forward_packet(main_rng, 0);
@@ -1791,6 +1821,25 @@ module ermenek_gw_tb;
       packet.outer_next = 8'd41;
       packet.outer_destination = sid_value;
       send_packet((k < 3) ? 0 : 10, packet, "locator of length 0");
+    end
+    drain(20000);
+
+    // An IPv6 group longer than 64 never takes part, even where its entry would hit
+    entry = entry_t'(plan.groups);
+    entry[8 * 6 +: 8] = {1'b1, 7'd65};
+    entry[96 + 6] = 1'b1;
+    write_table(TARGET_CONFIG, 2, entry, 4'hF);
+    for (int k = 0; k < 2; k++) begin
+      sid = plan.pick_sid(main_rng, BEHAVIOUR_DT6);
+      destination = main_rng.bits128();
+      write_table(TARGET_ROUTE0 + 6, int'(route_index(6, destination[127:64], sid.vrf)),
+                  route_entry(1'b1, 1'b1, sid.vrf, destination[127:64], 8'd0), 4'hF);
+      wait_not_busy(5000);
+      ended_version = shadow.version;
+      window = build_window(plan.make_packet(main_rng, plan.make_sid(main_rng, sid), 1'b1, destination),
+                            main_rng.bits1536());
+      model = shadow.lookup_now(0, window, 1'b1);
+      send_case(int'(model.reason), window, 3, "IPv6 group of length 65");
     end
     drain(20000);
 
@@ -2177,8 +2226,10 @@ module ermenek_gw_tb;
     longint done_cycle;
     logic [31:0] expected [4];
     logic [31:0] none [4];
+    int stuck_slices;
     int stuck_slice;
     int stuck_bit;
+    int sweep;
     int crossing;
     int ahb_span;
     longint fall_cycle;
@@ -2186,20 +2237,28 @@ module ermenek_gw_tb;
     int ids [$];
     bit got_fail;
     none = '{32'h0, 32'h0, 32'h0, 32'h0};
-    stuck_slice = -1;
+    stuck_slices = 0;
     stuck_bit = -1;
-    void'($value$plusargs("stuck_slice=%d", stuck_slice));
+    sweep = 1;
+    void'($value$plusargs("stuck_slices=%d", stuck_slices));
     void'($value$plusargs("stuck_bit=%d", stuck_bit));
-    if (stuck_slice < 0 || stuck_slice > 3 || stuck_bit < 0 || stuck_bit >= GROUPS + 4) begin
-      fail("run mbist_fail needs +stuck_slice=N and +stuck_bit=B naming the SRAM that +sram_stuck makes fail");
+    void'($value$plusargs("sweep=%d", sweep));
+    if (stuck_slices <= 0 || stuck_slices > 15 || stuck_bit < 0 || stuck_bit >= GROUPS + 4) begin
+      fail("run mbist_fail needs +stuck_slices=MASK and +stuck_bit=B naming the SRAMs that +sram_stuck makes fail");
       return;
     end
     expected = none;
-    expected[stuck_slice][stuck_bit] = 1'b1;
+    stuck_slice = -1;
+    for (int p = 3; p >= 0; p--) begin
+      if (stuck_slices[p]) begin
+        expected[p][stuck_bit] = 1'b1;
+        stuck_slice = p;
+      end
+    end
     power_on();
 
-    // Full run with one SRAM stuck
-    $display("BENCH MBIST with slice %0d SRAM %0d stuck", stuck_slice, stuck_bit);
+    // Full run with the SRAMs stuck
+    $display("BENCH MBIST with SRAM %0d stuck in slices %b", stuck_bit, 4'(stuck_slices));
     raise_mbist();
     wait_core(20);
     ahb_wait(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b1, ADDRESS_COMMAND, 3'd2, 32'h0001_0000, 0));
@@ -2243,7 +2302,7 @@ module ermenek_gw_tb;
 
     // Resets in each cycle of the result's crossing
     ahb_span = crossing * 10 / 27 + 3;
-    for (int offset = 0; offset <= crossing + 3 + ahb_span; offset++) begin
+    for (int offset = 0; sweep != 0 && offset <= crossing + 3 + ahb_span; offset++) begin
       raise_mbist();
       wait_core(20);
       ahb_wait(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b1, ADDRESS_COMMAND, 3'd2, 32'h0001_0000, 0));

@@ -393,7 +393,7 @@ package gw_bench_pkg;
       if (punt_groups) begin
         set_group(3, 0, 1'b1, 1'b1);
         set_group(6, 16, 1'b0, 1'b0);
-        set_group(7, 40, 1'b0, 1'b1);
+        set_group(7, 33, 1'b0, 1'b1);
       end
       add_config(rng);
 
@@ -516,7 +516,7 @@ package gw_bench_pkg;
       packet.outer_version = 4'd6;
       packet.inner_version = inner_ipv6 ? 4'd6 : 4'd4;
       packet.ihl = 4'd5;
-      packet.protocol = rng.chance(80) ? (rng.chance(50) ? 8'd6 : 8'd17) : (inner_ipv6 ? 8'd58 : 8'd1);
+      packet.protocol = rng.chance(70) ? (rng.chance(50) ? 8'd6 : 8'd17) : (inner_ipv6 ? 8'd58 : 8'd1);
       packet.source = inner_ipv6 ? rng.bits128() : {32'(rng.next64()), 96'h0};
       packet.destination = destination;
       packet.source_port = 16'(rng.next64());
@@ -542,9 +542,6 @@ package gw_bench_pkg;
       room = WINDOW_BYTES - ((packet.with_tag ? 18 : 14) + 48 + 16 * (int'(packet.last_entry) + 1) +
                              (inner_ipv6 ? 44 : 24));
       extra = (room >= 8) ? rng.below(room / 8 + 1) : 0;
-      if (extra > 2) begin
-        extra = 2;
-      end
       packet.header_length = 8'(2 * (int'(packet.last_entry) + 1) + extra);
       return packet;
     endfunction
