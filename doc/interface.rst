@@ -322,7 +322,8 @@ outer Ethernet header. The window ends with the beat that has ``hdrN_last``
 high. A window of exactly three beats is parsed. Any other window is punted
 with reason FRAMING: a window closes early at ``hdrN_last`` on the first or
 second beat, and a window that reaches a third beat without ``hdrN_last``
-discards further beats up to and including the one with ``hdrN_last``.
+discards further beats up to and including the one with ``hdrN_last``. The
+result of a long window is timed from that last beat.
 
 The parser first takes the outer headers:
 
@@ -366,7 +367,9 @@ inner fields are:
      - ``i+40``, 4 bytes, only for next header 6 or 17
 
 For any other protocol the ports are taken as 0. If the last needed byte lies
-past byte 191, the packet is punted with reason WINDOW.
+past byte 191, the packet is punted with reason WINDOW. An inner header that
+starts past byte 191 is punted WINDOW when the inner type is 4 or 41, since
+its version cannot be read.
 
 The inner destination is held as a 128-bit value ``D``: the IPv6 address, or
 the IPv4 address in ``D[127:96]`` with the rest zero.
@@ -409,7 +412,7 @@ reasons are checked on the window alone, lookup reasons in pipeline order.
      - inner IPv4 IHL is not 5
    * - 8
      - WINDOW
-     - a needed field, or the active SID, lies past byte 191
+     - a needed field lies past byte 191
    * - 9
      - NO_LOCATOR
      - no valid locator matches the active SID
@@ -827,6 +830,18 @@ The ``bist_`` bus reaches every collar with a fixed latency. An operation on
 the read data at the output of the SRAM's first functional register and sets
 its fail bit on a mismatch; ``bist_clear`` clears the fail bits.
 
+Table clear
+~~~~~~~~~~~
+
+Each slice clears its tables after every release of ``core_rst_n`` and
+after every MBIST run, once the collars have released the SRAMs and
+``mbist_mode`` is low. The clear writes a zero entry at each of the 256
+addresses of every SRAM of the slice at once, one address every two cycles,
+so it ends about 520 ``core_clk`` cycles after it starts. Until it ends,
+``tbl_ready`` is low, so the spine holds table commands, and header intake
+is closed. A zero entry is never valid, so every lookup after the clear
+misses until software writes the tables again.
+
 Resets
 ------
 
@@ -841,8 +856,9 @@ Resets
      - Empties every pipe, queue and port buffer; results of packets
        admitted before are lost. Clears the locators and configuration to 0
        (no locator valid, every group disabled). Stops an MBIST run. After
-       release every slice clears its table SRAMs, which takes 256 cycles
-       and a few more, with header intake closed and table commands held.
+       release, and once ``mbist_mode`` is low, every slice clears its table
+       SRAMs, with header intake closed and table commands held until the
+       clear ends (see Table clear).
        A command that the ``hclk`` side still shows busy is carried out
        after the clear. ``pass_out`` is not affected. The ``hclk`` side is
        not affected.
