@@ -7,10 +7,11 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build
 SLICE := $(BUILD)/gw_slice
 TOP := $(BUILD)/ermenek_gw
+VIEWS := $(SLICE)/views
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-timing top-synth top-views top-floorplan top-place top-timing \
-  check-floorplan check-floorplan-top clean FORCE
-all: slice-place slice-timing top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
+  check-floorplan check-floorplan-top ci clean FORCE
+all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
@@ -127,7 +128,6 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	  || { tail -20 $(TOP)/logs/synth.log; exit 1; }
 
 # Slice views for the top: abstract and one timing view a corner
-VIEWS := $(SLICE)/views
 FAST_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS)) $(SRAM_LIBS)
 TOP_FLOW_ENV = $(FLOW_ENV) FLOW_SLICE_LEF=$(VIEWS)/gw_slice.lef FLOW_SLICE_LIB=$(VIEWS)/gw_slice_slow.lib
 $(VIEWS)/views.stamp: $(SLICE)/placed.odb FORCE
@@ -189,6 +189,10 @@ $(TOP)/floorplan.checked: $(TOP)/check.stamp
 	  $(PNR_RUN) scripts/check_floorplan_top.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
 	@grep -q "^Floorplan check passed" $(TOP)/logs/check_floorplan.log
 	@touch $@
+
+# Checks that continuous integration runs on every landing
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/equiv
