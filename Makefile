@@ -19,7 +19,7 @@ slice-place: $(SLICE)/placed.odb
 slice-timing: $(SLICE)/timing.func.txt $(SLICE)/timing.mbist.txt
 top-synth: $(TOP)/synth.v
 check-floorplan: $(SLICE)/floorplan.checked
-top-views: $(VIEWS)/gw_slice_slow.lib $(VIEWS)/gw_slice_fast.lib
+top-views: $(VIEWS)/gw_slice_slow.lib $(VIEWS)/gw_slice_fast.lib $(VIEWS)/gw_slice_typical.lib
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/placed.odb
 top-timing: $(TOP)/timing.func.txt $(TOP)/timing.mbist.txt
@@ -129,6 +129,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 
 # Slice views for the top: abstract and one timing view a corner
 FAST_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS)) $(SRAM_LIBS)
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS)) $(SRAM_LIBS)
 TOP_FLOW_ENV = $(FLOW_ENV) FLOW_SLICE_LEF=$(VIEWS)/gw_slice.lef FLOW_SLICE_LIB=$(VIEWS)/gw_slice_slow.lib
 $(VIEWS)/views.stamp: $(SLICE)/placed.odb FORCE
 	$(call stamp,$@,$(SLICE)/placed.odb flow/top/slice_views.tcl flow/read_kit.tcl $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
@@ -145,6 +146,12 @@ $(VIEWS)/gw_slice_fast.lib: $(VIEWS)/views.stamp
 	$(FLOW_ENV) FLOW_LIBS="$(FAST_LIBS)" FLOW_INPUT=$(SLICE)/placed.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_CORNER=fast \
 	  FLOW_LIB=$@ $(PNR_RUN) flow/top/slice_views.tcl > $(SLICE)/logs/views.fast.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/views.fast.log; exit 1; }
+$(VIEWS)/gw_slice_typical.lib: $(VIEWS)/views.stamp
+	@echo "Writing the slice typical view"
+	@mkdir -p $(SLICE)/logs
+	$(FLOW_ENV) FLOW_LIBS="$(TYPICAL_LIBS)" FLOW_INPUT=$(SLICE)/placed.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_CORNER=typical \
+	  FLOW_LIB=$@ $(PNR_RUN) flow/top/slice_views.tcl > $(SLICE)/logs/views.typical.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/views.typical.log; exit 1; }
 
 # Top floorplan: outline, slices, pins, regions, power grid and scan flops
 TOP_FLOORPLAN := flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl flow/top/pins.tcl \

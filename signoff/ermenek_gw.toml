@@ -29,7 +29,7 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "gw_slice"
 lef = "build/gw_slice/views/gw_slice.lef"
-lib = { slow = "build/gw_slice/views/gw_slice_slow.lib", fast = "build/gw_slice/views/gw_slice_fast.lib" }
+lib = { slow = "build/gw_slice/views/gw_slice_slow.lib", typical = "build/gw_slice/views/gw_slice_typical.lib", fast = "build/gw_slice/views/gw_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
