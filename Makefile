@@ -10,7 +10,7 @@ TOP := $(BUILD)/ermenek_gw
 VIEWS := $(SLICE)/views
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-timing top-synth top-views top-floorplan top-place top-timing \
-  check-floorplan check-floorplan-top ci clean FORCE
+  check-floorplan check-floorplan-top pictures ci clean FORCE
 all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
 slice-synth: $(SLICE)/synth.v
@@ -196,6 +196,18 @@ $(TOP)/floorplan.checked: $(TOP)/check.stamp
 	  $(PNR_RUN) scripts/check_floorplan_top.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
 	@grep -q "^Floorplan check passed" $(TOP)/logs/check_floorplan.log
 	@touch $@
+
+# Layout pictures of the placed levels, for the README
+PICTURE_TOOL := openroad -no_splash -exit
+PICTURE_ENV = PICTURE_LEFS="$(LEFS) $(VIEWS)/gw_slice.lef" QT_QPA_PLATFORM=offscreen
+pictures: $(SLICE)/placed.def $(TOP)/placed.def
+	@mkdir -p doc/images
+	$(PICTURE_ENV) PICTURE_DEF=$(SLICE)/placed.def PICTURE_PNG=$(abspath $(BUILD))/gw_slice.png PICTURE_WIDTH=1600 \
+	  $(PICTURE_TOOL) scripts/layout_picture.tcl > $(SLICE)/logs/picture.log 2>&1
+	$(PICTURE_ENV) PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$(abspath $(BUILD))/ermenek_gw.png PICTURE_WIDTH=1600 \
+	  $(PICTURE_TOOL) scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1
+	convert $(BUILD)/gw_slice.png -resize 25% doc/images/gw_slice_placed.png
+	convert $(BUILD)/ermenek_gw.png -resize 25% doc/images/ermenek_gw_placed.png
 
 # Checks that continuous integration runs on every landing
 ci:
