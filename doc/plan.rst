@@ -1,0 +1,384 @@
+Ermenek-GW implementation plan
+==============================
+
+Ermenek-GW ends SRv6 End.DT4 and End.DT6 tunnels for the four pipes of a
+data-center border switch and hands each packet's VXLAN rewrite to the
+switch's editor. It is built in ASAP7 at 1.35 GHz as one top level,
+``ermenek_gw``, with four copies of one hardened partition, ``gw_slice``,
+beside a central spine. This document is the specification of the
+implementation: its levels, clocks, pipeline, floorplan and budgets. What is
+seen at the ports and in the registers is in the interface specification
+(doc/interface.rst), which the testbench is written from.
+
+Levels and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Sign-off configuration
+     - Holds
+   * - partition
+     - ``gw_slice``
+     - signoff/gw_slice.toml
+     - one pipe: front end, lookup, queue and rewrite, G + 4 SRAMs and
+       their collars
+   * - top
+     - ``ermenek_gw``
+     - signoff/ermenek_gw.toml
+     - the spine and four ``gw_slice`` instances
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_mode``
+     - Clocks timed
+   * - func
+     - 0
+     - 0
+     - 0
+     - ``core_clk``, ``hclk``
+   * - mbist
+     - 0
+     - 0
+     - 1
+     - ``core_clk``, ``hclk``
+   * - shift
+     - 1
+     - 1
+     - 0
+     - ``scan_clk``
+
+Each mode has its own SDC at each level (constraints/LEVEL.MODE.sdc), held by
+case analysis on these ports. Setup and hold are checked at both the slow
+(SS, 0.63 V, 100 C) and the fast (FF) corner in every mode, at each level and
+in the flat timing run, with 5% OCV on cells and nets. The SRAM views are
+typical only, so SRAM paths carry a 10% derate and every figure that rests
+on them is an estimate.
+
+Clocking and reset
+------------------
+
+``core_clk`` enters on the west edge and passes its clock mux in the middle
+of the spine, from where it is balanced to the spine's registers and to the
+clock pin of each slice. Each slice's clock pin stands at the middle of its
+spine edge, so all four lie at the same distance from the mux. ``hclk`` stays
+near the AHB-Lite target at the west end of the spine's middle. While
+``test_mode`` is high both muxes pass ``scan_clk``.
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous reset. ``core_rst_n`` passes a two-flop synchronizer in the
+spine and is distributed through one register for each slice (its ``rst_n``)
+and for the spine's core logic. ``ahb_hresetn`` is released in step with
+``hclk`` and resets the ``hclk`` flops directly. Wide data registers (window,
+pipeline context, queue entries, port buffers, pass-through) have no reset.
+
+Pipeline
+--------
+
+Latency is counted in ``core_clk`` edges from the edge that takes a header's
+last beat into the south port register (edge 0) to the edge that loads its
+rewrite into the north port register. Each SRAM read takes three edges:
+address register, SRAM, capture register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Work
+   * - 0
+     - spine
+     - south port register takes the last beat
+   * - 1
+     - slice
+     - input register; segments-left, header lengths and the active SID's
+       position from the first two beats
+   * - 2
+     - slice
+     - active SID, inner destination and flow fields selected
+   * - 3
+     - slice
+     - 16 locator compares; route group settings read; flow hash
+   * - 4
+     - slice
+     - longest match, function field, SID index into the SID address
+       registers
+   * - 5, 6
+     - slice
+     - SID SRAMs, capture
+   * - 7
+     - slice
+     - two-way compare, behaviour, family check and VRF; G masked keys
+   * - 8
+     - slice
+     - VRF share added to the G hashes, route address registers
+   * - 9, 10
+     - slice
+     - route SRAMs, capture
+   * - 11
+     - slice
+     - G tag compares, longest hit, adjacency address register
+   * - 12, 13
+     - slice
+     - adjacency SRAMs, capture
+   * - 14
+     - slice
+     - rewrite assembled into the output register (the queue is passed by
+       when empty)
+   * - 15
+     - spine
+     - north port register
+
+The chip takes 15 of the 17 edges that the pipe's slot allows, which leaves
+two for a spine middle stage or a timing fix.
+
+Back-pressure
+-------------
+
+The lookup pipeline never stalls. A six-entry queue in front of the
+encapsulation builder holds the context of packets that ``rw_ready`` has not
+taken, and the slice admits a window only while it holds a credit for it: a
+packet counts from the cycle its window closes until its result is taken at
+the slice's output register, and at most seven (six queue entries and the
+output register) can be counted. With ``rw_ready`` high a result leaves 13
+edges after its window closes, so at one window every three cycles at most
+five packets are counted at once and the credit limit never slows the full
+rate.
+
+Table writes and MBIST
+----------------------
+
+A table command crosses from ``hclk`` to ``core_clk`` by a four-phase request
+and acknowledge handshake. Staging and COMMAND are stable from the request
+until the acknowledge has been seen, because a write to them waits while the
+command is open and they have no reset. The core side copies them in the
+first cycle in which it sees the synchronized request, and only then sends
+the four beats. MBIST runs take the same path, so a run and a table command
+never overlap.
+
+A March C- run is ten operations for each of the 256 addresses in each of
+two backgrounds, 5,120 ``core_clk`` cycles, plus the crossing, the wait for
+empty pipelines and the compare pipeline, which together add a few tens of
+cycles. That is about a tenth of the bound of 50,000.
+
+Scan
+----
+
+Every flop becomes an SDFH scan flop after the floorplan, and the chains are
+stitched by location after a first global placement. Each slice has 12
+chains and the spine 12, of which one holds only the ``hclk`` flops so that
+no chain crosses between the two clock trees. 60 chains of at most 1,500
+flops hold up to 18,000 flops in a level.
+
+Sizing
+------
+
+``ROUTE_GROUPS`` (G) is the only sizing parameter and is set to the value
+that brings the chip nearest 310,000 placed cells and 48 SRAMs, judged by
+the larger of the two relative errors. The first synthesis gave 35,479 cells
+for a slice, half the estimate of 70,000, so the chip places about 222,000
+cells. Placed at G = 8 and G = 9, the larger error is 28.2% and 29.7%, so G
+stays at 8 (runs/02_sizing.rst). G will be judged again on the routed count.
+
+Slice floorplan
+---------------
+
+The slice is drawn as the east slice, with the spine on its west, and the
+west slices are the same block placed MY. Every pin stands on M4 on the west
+edge: headers in the southern third, rewrites in the northern third, and
+``core_clk``, ``tbl_``, ``bist_`` and the test pins in the middle third, with
+``core_clk`` at the middle of the edge.
+
+The synthesized cells (5,590 um2), the growth of the scan flops (10,000 x
+0.073 um2) and a buffer at each of the 1,368 ports come to 6,439 um2. At 63%
+utilization (cell area over core area less SRAM area) that needs 10,220 um2
+of core outside the SRAMs, which take 15,449 um2. Column B (two SID ways of
+42 um and two adjacency halves of 84 um) sets the core height at 934 rows,
+252.18 um, so the core is 101.9 um wide and the die 106.2 by 256.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Orientation
+     - Macros
+     - Pins face
+   * - B
+     - R0
+     - SID ways (south), adjacency halves (north)
+     - the strip
+   * - C
+     - MY, back to back with B
+     - route groups 0 to 2
+     - channel C-D
+   * - D
+     - R0
+     - route groups 3 to 5
+     - channel C-D
+   * - E
+     - MY
+     - route groups 6 and 7
+     - the east channel
+
+The four 16.72 um columns take 66.88 um of the width. Channel C-D is 9.72 um,
+sized for six groups' collars, hashes and compares (about 129 um2 each with
+scan) at 63% over 252 um plus two 2 um halos. The east channel is 6.05 um,
+because the two groups of column E also use the free rows above and below
+it. The strip along the west edge takes the remaining 19.17 um. The core
+margin and the macro grid are 2.16 um, where the 0.27 um row pitch meets the
+0.048 um pitch of the macros' M4 pins. These channels are narrower than the
+plan's 20 um, because the slice is half the planned size. Routing has not
+shown yet whether they are wide enough.
+
+Each third of the west edge is 85.5 um, 1,781 M4 tracks or 890 places at a
+two-track spacing. The southern third holds 515 pins (58% of its places), the
+northern third 719 (81%) and the middle third 134 (15%).
+
+The slice grid uses M1 and M2 rails and M5 and M6 straps, with M5 straps over
+every SRAM to reach its M4 supply pins and the supply pins on M6. Signals
+route on M1 to M6.
+
+Slice port budgets
+------------------
+
+A register-to-register path across the slice boundary has 740.7 - 22 =
+718.7 ps. The spine's share is the clock-to-output of its register (about
+110 ps at SS), a repeated wire of about 37 ps per 100 um on M7, and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Spine side
+     - Slice budget
+   * - ``hdr_valid``, ``hdr_last``, ``hdr_data``, ``rw_ready``
+     - south port register to the southern third of a north slice, up to
+       460 um
+     - input 300 ps
+   * - ``hdr_ready``, ``rw_`` outputs
+     - the mirror case to the north port registers
+     - output 400 ps
+   * - ``tbl_``, ``bist_`` inputs, ``mbist_mode``
+     - last broadcast register beside the slice pin
+     - input 220 ps
+   * - ``tbl_ready``, ``bist_idle``, ``bist_fail``
+     - up to 275 um to the spine's middle
+     - output 250 ps
+   * - ``rst_n``
+     - reset register beside the pin
+     - input 200 ps
+
+Every minimum delay is 0. At placement the spine's wires to the far slices
+take more than these budgets (about 490 ps to a north slice's header pins),
+and the top meets timing because the slices' own input paths are short. The
+budgets are re-derived from the routed top before sign-off (runs/
+03_placement_timing.rst).
+
+Top floorplan
+-------------
+
+The four slices stand in the corners of the die, flush with its edges, and
+the spine fills the middle column over the full height. The east slices are
+placed R0 and the west slices MY, so the pins of every slice face the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Rule
+     - Value
+   * - channel between north and south slices
+     - widest gap of at most 12 um on the 8.64 um step of the rows and the
+       M2, M4 and M6 tracks
+     - 11.34 um
+   * - die height
+     - two slices and the channel
+     - 524.34 um
+   * - spine
+     - at least 190 um, and wide enough for a die 1.2 times as high as wide
+     - 224.6 um
+   * - die width
+     - two slices and the spine
+     - 437.08 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Corner
+     - Orientation
+   * - ``u_slice0``
+     - south-west
+     - MY
+   * - ``u_slice1``
+     - north-west
+     - MY
+   * - ``u_slice2``
+     - north-east
+     - R0
+   * - ``u_slice3``
+     - south-east
+     - R0
+
+Every slice has one short bus and one of about 300 um along the spine,
+whichever corner it takes, so the wiring is equally short for any
+assignment that keeps a pipe's pins on the half of the spine next to its
+slice. Within a half, the slice nearer an edge takes the outer pins on that
+edge, so no two buses cross. From west to east the south edge carries
+``hdr0``, ``hdr1``, ``pass_in``, ``hdr2`` and ``hdr3``, and the north edge
+``rw1``, ``rw0``, ``pass_out``, ``rw3`` and ``rw2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Places at two tracks
+     - Use
+   * - south
+     - 2,660 (headers 4 x 515, ``pass_in`` 600)
+     - M3, M5, M7
+     - 6,757
+     - 39%
+   * - north
+     - 3,476 (rewrites 4 x 719, ``pass_out`` 600)
+     - M3, M5, M7
+     - 6,757
+     - 51%
+   * - west
+     - 208 (AHB-Lite 81, test 124, clocks and reset 3)
+     - M4, M6
+     - 356 at one track, in the west channel
+     - 58%
+
+The port registers sit in placement regions at their end of the spine,
+sized for their cells at a density of 0.35, together with the buffers and
+inverters between the pins and the registers: the south region holds the
+four south port buffers and the pass-through's south stage, the north region
+the four north port buffers and its north stage, and a middle region its
+middle stage. Repair buffers are released from the regions before
+legalization, so repeaters on the long wires stay where the placer put them.
+
+The top routes signals on M2 to M7. Routing blockages on M1 to M6 cover
+every slice except a 1 um strip along its pin edge, so only M7 crosses a
+slice. M7 straps join the slices' M6 supply pins, and a mesh of 1.6 um
+straps at a 10 um pitch on M8 and M9 carries the supply from the bumps.
+
+Power
+-----
+
+The supply arrives through square pads 16 um wide on a 30 um grid, VDD and
+VSS in a checkerboard, so the nearest pads of one rail are 42.4 um apart;
+17 rows and 15 columns are centred on the die. Each pad feeds the M9 straps
+of its net that it covers. Static IR drop is shared as 1.0% in the slice and
+2.0% at the top. An estimate at placement, with each slice taken as 120 mW,
+gave 1.2% on VDD and 1.07% on VSS at the top; the slice's drop is not
+measured yet. Each ``fakeram_256x128`` counts 3 mW and each
+``fakeram_256x64`` 2 mW.
