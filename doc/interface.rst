@@ -636,8 +636,8 @@ spine's input buffer can take up to two beats before ``hdrN_ready`` falls.
 The slice takes at most one window every three cycles; a short window
 occupies its three cycles too. The 15-cycle latency, and the limit of 17,
 hold for windows that arrive at most one every three cycles. Windows sent
-faster, as short windows can be, wait in the port buffers, and each window
-behind them is delayed by the cycles that they take beyond that rate.
+faster, as short windows can be, wait in the port buffers, and the windows
+behind them can take longer until the pipe has been idle for two cycles.
 
 ``pass_out`` equals ``pass_in`` three ``core_clk`` cycles before, in every
 cycle, also during and after a core reset.

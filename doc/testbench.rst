@@ -84,7 +84,7 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
      - What it does
      - Covers
    * - ``workload``
-     - Loads a realistic table (eleven locators from /24 to /64, one nested,
+     - Loads a realistic table (thirteen locators from /24 to /64, three nested,
        one not valid, one too long; SID entries in both ways; all groups
        with both families and equal lengths; 48 adjacencies) and sends one
        header every three cycles on every pipe with ``rwN_ready`` high. It
@@ -106,7 +106,9 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
        other locators (some beyond 64 or not valid), SID entries, routes and
        adjacencies. Some use a partial slice mask, some name no table. The
        run fails unless windows had a COMMAND written in every cycle from 16
-       before their edge 0 to 12 after it.
+       before their edge 0 to 12 after it. Last, all sixteen locators are
+       nested on one prefix with random lengths, so that every pair of them
+       decides some SID, and are rewritten under traffic.
      - R3, R6, R7, section Tables and configuration
    * - ``punt``
      - Directed windows for every punt reason 1 to 14, each followed by a
@@ -115,7 +117,9 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
        End.DT4 and End.DT6 with segments left, the wrong inner family with a
        route that would hit, entries that must not hit, an IPv4 group of
        length 33, and an inner header that starts past byte 191. A locator
-       of length 0 and an IPv6 group of length 65 are then added. The bench
+       of length 0 and an IPv6 group of length 65 are then added, and then
+       every group is set too long for its family with an entry that would
+       hit. Each directed window goes to every pipe. The bench
        checks that the model gives the intended reason and that every reason
        was seen.
      - section Headers, section Lookup, M1, M2, M5
@@ -281,7 +285,7 @@ as libraries.
    build/bench/obj/ermenek_gw_tb +test=tables +seed=3 +period_ns=0.7407
 
 The four-state simulator named in ``tools/README.rst`` takes the same list
-and the same plusargs. The eleven runs take about 14 s together in
+and the same plusargs. The eleven runs take about 17 s together in
 Verilator.
 
 Figures
@@ -305,4 +309,4 @@ Figures
    * - ``mbist_cycles``
      - ``mbist``
      - under 50,000
-     - 5,162
+     - 5,159 to 5,162, by the phase of hclk

@@ -452,7 +452,9 @@ module ermenek_gw_tb;
     item.window = send_window[p];
     item.framed = framed;
     item.timed = timed;
-    item.bounded = framed;
+    // Bound only windows that arrive at the pipe's rate; a window behind a
+    // faster short window may take longer, as the interface specification allows.
+    item.bounded = timed;
     item.deferred = 1'b0;
     item.before_clear = 1'b0;
     item.version_cap = 32'h7FFF_FFFF;
@@ -1328,8 +1330,12 @@ module ermenek_gw_tb;
         target = TARGET_LOCATOR;
         index = int'(sid.locator);
         number = plan.locator_length[index];
-        if ((index == 0 || index == 8) && main_rng.chance(50)) begin
-          number = 40 + 4 * main_rng.below(7);
+        if (index inside {0, 8, 1, 11, 3, 12} && main_rng.chance(50)) begin
+          number = 28 + 4 * main_rng.below(10);
+        end
+        if (main_rng.chance(15)) begin
+          index = 13;
+          number = 0;
         end
         case (main_rng.below(6))
           0: entry = locator_entry(plan.locator_prefix[index], number - 8, 1'b1);
@@ -1390,6 +1396,14 @@ module ermenek_gw_tb;
     int kind;
     string line;
     sid_plan_t hot [$];
+    sid_plan_t sid;
+    logic [63:0] chain_prefix;
+    int chain_length [16];
+    logic [15:0] chain_function [16];
+    logic [127:0] sid_value;
+    window_t window;
+    int number;
+    int last;
     commands = 70;
     void'($value$plusargs("commands=%d", commands));
     plan.make_realistic(main_rng, 3, 2, 24, 1'b0);
@@ -1397,10 +1411,10 @@ module ermenek_gw_tb;
     load_plan(1'b0);
 
     // Keep a few flows so that most packets use the entries being rewritten, among them the nested
-    // locators 0 and 8
+    // locators
     hot.delete();
     foreach (plan.sids[k]) begin
-      if (plan.sids[k].locator == 4'd0 || plan.sids[k].locator == 4'd8 || main_rng.chance(10)) begin
+      if (plan.sids[k].locator inside {4'd0, 4'd8, 4'd1, 4'd11, 4'd3, 4'd12} || main_rng.chance(10)) begin
         hot.push_back(plan.sids[k]);
       end
     end
@@ -1436,6 +1450,45 @@ module ermenek_gw_tb;
     end
     $display("BENCH windows with a command open, by COMMAND write cycle from edge 0 (-%0d to %0d):%s", OFFSET_SPAN,
              OFFSET_SPAN - 1, line);
+
+    // Nest all sixteen locators, so that every pair of them decides some SID, and rewrite them under traffic
+    $display("BENCH sixteen nested locators");
+    traffic(1'b0);
+    drain(4000);
+    chain_prefix = main_rng.next64();
+    sid = plan.pick_sid(main_rng, BEHAVIOUR_DT6);
+    for (int n = 0; n < 16; n++) begin
+      chain_length[n] = main_rng.below(61);
+      chain_function[n] = 16'(main_rng.next64());
+      void'(push_table_write(TARGET_LOCATOR, n, locator_entry(chain_prefix & mask64(chain_length[n]),
+                                                              chain_length[n], 1'b1), 4'hF));
+      last = push_table_write(TARGET_SID0 + n % 2, int'(sid_index(4'(n), chain_function[n])),
+                              sid_entry(1'b1, BEHAVIOUR_DT6, 4'(n), chain_function[n], sid.vrf), 4'hF);
+    end
+    ahb_wait(last);
+    wait_not_busy(5000);
+    for (int k = 0; k < 240; k++) begin
+      number = main_rng.below(16);
+      sid_value = main_rng.bits128();
+      sid_value[127:64] = (sid_value[127:64] & ~mask64(chain_length[number])) |
+                          (chain_prefix & mask64(chain_length[number]));
+      sid_value[127 - chain_length[number] -: 16] = chain_function[number];
+      window = build_window(plan.make_packet(main_rng, sid_value, 1'b1,
+                                             plan.pick_destination(main_rng, sid.vrf, 1'b1)), main_rng.bits1536());
+      for (int p = 0; p < 4; p++) begin
+        directed_window[p].push_back(window);
+        directed_beats[p].push_back(3);
+      end
+      if (k % 12 == 11) begin
+        number = main_rng.below(16);
+        chain_length[number] = main_rng.chance(15) ? 70 : main_rng.below(61);
+        ahb_wait(push_table_write(TARGET_LOCATOR, number, locator_entry(chain_prefix & mask64(chain_length[number]),
+                                                                        chain_length[number], main_rng.chance(90)),
+                                  4'hF));
+        wait_core(30);
+      end
+    end
+    drain(20000);
   endtask
 
   // Punt reasons
@@ -1806,11 +1859,11 @@ module ermenek_gw_tb;
     drain(20000);
 
     // A locator of length 0 matches every SID
-    default_function = free_function(4'd11);
+    default_function = free_function(4'd13);
     sid = plan.pick_sid(main_rng, BEHAVIOUR_DT6);
-    write_table(TARGET_LOCATOR, 11, locator_entry(64'h0, 0, 1'b1), 4'hF);
-    write_table(TARGET_SID0, int'(sid_index(4'd11, default_function)),
-                sid_entry(1'b1, BEHAVIOUR_DT6, 4'd11, default_function, sid.vrf), 4'hF);
+    write_table(TARGET_LOCATOR, 13, locator_entry(64'h0, 0, 1'b1), 4'hF);
+    write_table(TARGET_SID0, int'(sid_index(4'd13, default_function)),
+                sid_entry(1'b1, BEHAVIOUR_DT6, 4'd13, default_function, sid.vrf), 4'hF);
     wait_not_busy(5000);
     ended_version = shadow.version;
     for (int k = 0; k < 4; k++) begin
@@ -1842,6 +1895,27 @@ module ermenek_gw_tb;
       send_case(int'(model.reason), window, 3, "IPv6 group of length 65");
     end
     drain(20000);
+
+    // Every group set too long for its family, each with an entry that would hit
+    for (int family = 0; family < 2; family++) begin
+      sid = plan.pick_sid(main_rng, family == 1 ? BEHAVIOUR_DT6 : BEHAVIOUR_DT4);
+      destination = (family == 1) ? main_rng.bits128() : {32'(main_rng.next64()), 96'h0};
+      key = (family == 1) ? destination[127:64] : {destination[127:96], 32'h0};
+      entry = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        entry[8 * g +: 8] = {1'(family), 7'((family == 1 ? 65 : 33) + main_rng.below(31))};
+        entry[96 + g] = 1'b1;
+        void'(push_table_write(TARGET_ROUTE0 + g, int'(route_index(g, key, sid.vrf)),
+                               route_entry(1'b1, 1'(family), sid.vrf, key, 8'd0), 4'hF));
+      end
+      write_table(TARGET_CONFIG, 2, entry, 4'hF);
+      wait_not_busy(5000);
+      ended_version = shadow.version;
+      window = build_window(plan.make_packet(main_rng, plan.make_sid(main_rng, sid), family == 1, destination),
+                            main_rng.bits1536());
+      send_case(13, window, 3, "every group too long");
+      drain(20000);
+    end
 
     for (int k = 1; k < 15; k++) begin
       if (reason_seen[k] == 0) begin

@@ -397,7 +397,7 @@ package gw_bench_pkg;
       end
       add_config(rng);
 
-      // Locators; number 8 nests inside number 0, 9 is not valid, 10 is too long
+      // Locators; 8, 11 and 12 nest inside 0, 1 and 3, 9 is not valid, 10 is too long
       for (int n = 0; n < 8; n++) begin
         add_locator(n, rng.next64() & mask64(lengths[n]), lengths[n], 1'b1);
       end
@@ -405,6 +405,8 @@ package gw_bench_pkg;
       add_locator(8, prefix, 56, 1'b1);
       add_locator(9, rng.next64() & mask64(36), 36, 1'b0);
       add_locator(10, rng.next64(), 70, 1'b1);
+      add_locator(11, locator_prefix[1] | (rng.next64() & mask64(52) & ~mask64(40)), 52, 1'b1);
+      add_locator(12, locator_prefix[3] | (rng.next64() & mask64(44) & ~mask64(32)), 44, 1'b1);
 
       // VRFs
       for (int v = 0; v < vrf_count; v++) begin
@@ -412,7 +414,10 @@ package gw_bench_pkg;
       end
 
       // SID entries, with partners at the same index to fill way 1
-      for (int n = 0; n < 9; n++) begin
+      for (int n = 0; n < 13; n++) begin
+        if (n == 9 || n == 10) begin
+          continue;
+        end
         for (int s = 0; s < sids_per_locator; s++) begin
           function_bits = 16'(rng.next64());
           if (add_sid(4'(n), function_bits, (s % 2 == 0) ? BEHAVIOUR_DT6 : BEHAVIOUR_DT4,
