@@ -187,7 +187,7 @@ module gw_lookup
 
   always_comb begin
     punt_next[3] = a2_punt;
-    reason_next[3] = a2_reason;
+    reason_next[3] = a2_punt ? a2_reason : REASON_NONE;
     for (int e = 4; e <= 13; e++) begin
       punt_next[e] = stage_punt[e-1];
       reason_next[e] = stage_reason[e-1];
@@ -269,10 +269,9 @@ module gw_lookup
     end
   end
 
-  // Pulse done with the last write strobe
-  // The SRAMs take the entry at the edge that ends the pulse. A request in
-  // the cycle of the pulse is not sampled, so the writer may step to its
-  // next entry on the pulse.
+  // Pulse done at the edge that commits the last SRAM
+  // A request in the cycle of the pulse is not sampled, so the writer may
+  // step to its next entry on the pulse.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_done <= 1'b0;

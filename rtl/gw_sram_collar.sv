@@ -81,7 +81,7 @@ module gw_sram_collar #(
 
   // Take a write in a cycle that no lookup can claim
   assign write_take = write_request & ~write_taken_q & ~slot_busy & ~bist_sel;
-  assign write_settled = ~write_request | write_taken_q | write_take;
+  assign write_settled = ~write_request | write_taken_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
