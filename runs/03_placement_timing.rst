@@ -60,6 +60,11 @@ Fixes
      - case analysis on the slice's tied rewrite bits at the top
      - +32.9
      - +33.9
+   * - r6
+     - the lookup's collar settles a write after its commit edge, and a
+       reason is cleared at edge 3 for packets that the front end passed
+     - +38.7
+     - +48.4
 
 Both levels meet the target in func and mbist. The lookup's paths pass only
 after repair: without it they moved between -36 and -165 ps from one

@@ -100,3 +100,25 @@ estimates.
      - not run
      - 51,863
      - 03_placement_timing
+   * - r6
+     - 9037b54
+     - slice
+     - placement
+     - +38.7
+     - 0
+     - +23.5
+     - not run
+     - not run
+     - 42,338
+     - 03_placement_timing
+   * - r6
+     - 9037b54
+     - top
+     - placement
+     - +48.4
+     - 0
+     - -7.7
+     - not run
+     - not run
+     - 52,004
+     - 03_placement_timing

@@ -17,7 +17,7 @@ has a clock tree, routing or GDS yet.
 
 ## Targets and results
 
-Figures come from commit 7fd0888 unless the run named says otherwise
+Figures come from commit 9037b54 unless the run named says otherwise
 (runs/runs.rst). Placement slack uses ideal clocks, and every figure that
 rests on the SRAMs' typical-only views is an estimate.
 
@@ -25,13 +25,13 @@ rests on the SRAMs' typical-only views is an estimate.
 |---|---|---|---|---|
 | Header to rewrite | at most 17 cycles | 15 | testbench `workload` | met |
 | Packet interval per pipe | 3 cycles | 3.0 | testbench `workload` | met |
-| MBIST run | under 50,000 cycles | 5,162 | testbench `mbist` | met |
-| Setup at placement, slice, func and mbist | -37 ps or better | +32.9 ps | r5 | met |
-| Setup at placement, top, func and mbist | -37 ps or better | +33.9 ps | r5 | met |
-| Slice utilization | 63% | 63.0% at the floorplan, 66.7% after placement repair | r5 | met at the floorplan |
-| SLVT share | at most 28% of cells | slice 7.3%, top 7.4% | r5 | met |
-| Scan chains | at most 1,500 flops | slice 834, spine 1,149 | r5 | met |
-| Chip cells as placed | about 310,000 | 221,559 (G = 8) | r5 | below; G kept at 8 by the plan's rule (runs/02_sizing.rst) |
+| MBIST run | under 50,000 cycles | 5,159 to 5,162 by the hclk phase | testbench `mbist` | met |
+| Setup at placement, slice, func and mbist | -37 ps or better | +38.7 ps | r6 | met |
+| Setup at placement, top, func and mbist | -37 ps or better | +48.4 ps | r6 | met |
+| Slice utilization | 63% | 63.0% at the floorplan, 66.7% after placement repair | r6 | met at the floorplan |
+| SLVT share | at most 28% of cells | slice 7.3%, top 8.2% | r6 | met |
+| Scan chains | at most 1,500 flops | slice 838, spine 1,149 | r6 | met |
+| Chip cells as placed | about 310,000 | 221,356 (G = 8) | r6 | below; G kept at 8 by the plan's rule (runs/02_sizing.rst) |
 | Core clock, SS, after routing | 740.7 ps | not routed | | open |
 | Hold at FF | 0 ps | not routed | | open |
 | Static IR drop | slice 1.0%, top 2.0% | not measured | | open |
