@@ -2083,7 +2083,7 @@ module ermenek_gw_tb;
     end
   endtask
 
-  // MBIST helpers
+  // MBIST tasks
   longint mbist_raise_cycle;
 
   // Windows whose last beat came before the synchronizer could close intake are delivered before

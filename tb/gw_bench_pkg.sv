@@ -1,4 +1,4 @@
-// Gateway testbench helpers
+// Gateway testbench package
 package gw_bench_pkg;
   import gw_model_pkg::*;
 
