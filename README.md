@@ -47,15 +47,14 @@ Closed at this commit:
   testbench (doc/testbench.rst).
 - Constraints of both levels in the three modes, synthesis, and floorplan and
   placement of both levels, with scan flops swapped and chains stitched.
-- Sign-off's early check passes at both levels on the placed DEF, and the
-  placed netlists of both levels are proved equal to the RTL.
+- Sign-off's early check passes at both levels on the placed DEF, the
+  placed netlists of both levels are proved equal to the RTL, and the
+  testbench passes sign-off's mutant check at both levels.
 
-Open, with the items in signoff/pending:
+Open:
 
 - Clock trees, routing, GDS, the slice's routed views, the IR drop and a
   whole sign-off run at each level.
-- Mutants: the testbench catches 24 of 30 over all modules (85% needed);
-  survivors are listed in signoff/pending and get better tests next.
 - Coverage, the scan shift simulation, the four-state reset simulation and
   the flat timing run are not written yet.
 
