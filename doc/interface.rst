@@ -839,8 +839,8 @@ Table clear
 Each slice clears its tables after every release of ``core_rst_n`` and
 after every MBIST run, once the collars have released the SRAMs and
 ``mbist_mode`` is low. The clear writes a zero entry at each of the 256
-addresses of every SRAM of the slice at once, one address every two cycles,
-so it ends about 520 ``core_clk`` cycles after it starts. Until it ends,
+addresses of every SRAM of the slice at once, one address every three
+cycles at most, so it ends within 800 ``core_clk`` cycles after it starts. Until it ends,
 ``tbl_ready`` is low, so the spine holds table commands, and header intake
 is closed. A zero entry is never valid, so every lookup after the clear
 misses until software writes the tables again.
