@@ -37,7 +37,8 @@ Clocks
 ``core_clk`` and ``hclk`` are asynchronous to each other and to
 ``scan_clk``. While ``test_mode`` is high, both functional domains run on
 ``scan_clk``. ``test_mode`` and ``scan_en`` are static in functional use and
-must be 0.
+must be 0. Because the clock muxes are not glitch-free, ``test_mode`` may
+change only while the clocks are stopped or both resets are asserted.
 
 Top-level ports
 ---------------

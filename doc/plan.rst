@@ -77,6 +77,8 @@ spine and is distributed through one register for each slice (its ``rst_n``)
 and for the spine's core logic. ``ahb_hresetn`` is released in step with
 ``hclk`` and resets the ``hclk`` flops directly. Wide data registers (window,
 pipeline context, queue entries, port buffers, pass-through) have no reset.
+The exception is the punt, reason and strip bits of the north port buffers,
+which are reset to 0 so that no rewrite sideband is unknown after reset.
 
 Pipeline
 --------

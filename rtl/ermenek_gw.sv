@@ -240,7 +240,8 @@ module ermenek_gw (
   assign north_in[3] = {slice_rw_punt[3], slice_rw_reason[3], slice_rw_strip[3], slice_rw_data[3]};
 
   gw_port_buffer #(
-    .WIDTH (RW_BITS)
+    .WIDTH         (RW_BITS),
+    .SIDEBAND_BITS (RW_BITS - 704)
   ) u_north0 (
     .clk       (clk),
     .rst_n     (north_rst_n),
@@ -254,7 +255,8 @@ module ermenek_gw (
   );
 
   gw_port_buffer #(
-    .WIDTH (RW_BITS)
+    .WIDTH         (RW_BITS),
+    .SIDEBAND_BITS (RW_BITS - 704)
   ) u_north1 (
     .clk       (clk),
     .rst_n     (north_rst_n),
@@ -268,7 +270,8 @@ module ermenek_gw (
   );
 
   gw_port_buffer #(
-    .WIDTH (RW_BITS)
+    .WIDTH         (RW_BITS),
+    .SIDEBAND_BITS (RW_BITS - 704)
   ) u_north2 (
     .clk       (clk),
     .rst_n     (north_rst_n),
@@ -282,7 +285,8 @@ module ermenek_gw (
   );
 
   gw_port_buffer #(
-    .WIDTH (RW_BITS)
+    .WIDTH         (RW_BITS),
+    .SIDEBAND_BITS (RW_BITS - 704)
   ) u_north3 (
     .clk       (clk),
     .rst_n     (north_rst_n),

@@ -38,16 +38,16 @@ module gw_inner_pick #(
     return (position >= FIRST) && (position < FIRST + COUNT);
   endfunction
 
-  function automatic logic [15:0] half(input int position);
+  function automatic logic [15:0] half(input logic [COUNT*16-1:0] source, input int position);
     if (present(position)) begin
-      return halves[(FIRST + COUNT - 1 - position) * 16 +: 16];
+      return source[(FIRST + COUNT - 1 - position) * 16 +: 16];
     end
     return 16'h0000;
   endfunction
 
-  function automatic logic [7:0] octet(input int offset);
+  function automatic logic [7:0] octet(input logic [COUNT*16-1:0] source, input int offset);
     logic [15:0] word;
-    word = half(offset / 2);
+    word = half(source, offset / 2);
     return (offset % 2 == 0) ? word[15:8] : word[7:0];
   endfunction
 
@@ -63,23 +63,23 @@ module gw_inner_pick #(
     logic [7:0] protocol4;
     logic [7:0] protocol6;
 
-    assign version = octet(2 * Q);
-    assign protocol4 = octet(2 * Q + 9);
-    assign protocol6 = octet(2 * Q + 6);
+    assign version = octet(halves, 2 * Q);
+    assign protocol4 = octet(halves, 2 * Q + 9);
+    assign protocol6 = octet(halves, 2 * Q + 6);
 
-    assign choice4[slot].dst = {half(Q + 8), half(Q + 9), 96'h0};
-    assign choice4[slot].src = {half(Q + 6), half(Q + 7), 96'h0};
-    assign choice4[slot].ports = {half(Q + 10), half(Q + 11)};
+    assign choice4[slot].dst = {half(halves, Q + 8), half(halves, Q + 9), 96'h0};
+    assign choice4[slot].src = {half(halves, Q + 6), half(halves, Q + 7), 96'h0};
+    assign choice4[slot].ports = {half(halves, Q + 10), half(halves, Q + 11)};
     assign choice4[slot].protocol = protocol4;
     assign choice4[slot].version_bad = present(Q) & (version[7:4] != 4'd4);
     assign choice4[slot].options = present(Q) & (version[3:0] != 4'd5);
     assign choice4[slot].transport = present(Q + 4) & is_transport(protocol4);
 
     for (genvar index = 0; index < 8; index++) begin : g_half
-      assign choice6[slot].dst[127-16*index -: 16] = half(Q + 12 + index);
-      assign choice6[slot].src[127-16*index -: 16] = half(Q + 4 + index);
+      assign choice6[slot].dst[127-16*index -: 16] = half(halves, Q + 12 + index);
+      assign choice6[slot].src[127-16*index -: 16] = half(halves, Q + 4 + index);
     end
-    assign choice6[slot].ports = {half(Q + 20), half(Q + 21)};
+    assign choice6[slot].ports = {half(halves, Q + 20), half(halves, Q + 21)};
     assign choice6[slot].protocol = protocol6;
     assign choice6[slot].version_bad = present(Q) & (version[7:4] != 4'd6);
     assign choice6[slot].options = 1'b0;

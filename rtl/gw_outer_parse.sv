@@ -31,25 +31,26 @@ module gw_outer_parse
   logic        srh_bad;
   logic        inner_far;
 
-  function automatic logic [7:0] byte_at(input int offset);
-    return beat[511-8*offset -: 8];
-  endfunction
+  // Number the window bytes from the first on the wire
+  logic [0:63][7:0] octets;
+
+  assign octets = beat;
 
   // Read Ethernet and the outer IPv6 header
-  assign has_tag = {byte_at(12), byte_at(13)} == 16'h8100;
-  assign ethertype_ok = ({byte_at(12), byte_at(13)} == 16'h86DD) |
-                        (has_tag & ({byte_at(16), byte_at(17)} == 16'h86DD));
-  assign version_ok = has_tag ? (byte_at(18) >> 4) == 8'd6 : (byte_at(14) >> 4) == 8'd6;
-  assign next_header = has_tag ? byte_at(24) : byte_at(20);
+  assign has_tag = {octets[12], octets[13]} == 16'h8100;
+  assign ethertype_ok = ({octets[12], octets[13]} == 16'h86DD) |
+                        (has_tag & ({octets[16], octets[17]} == 16'h86DD));
+  assign version_ok = has_tag ? (octets[18] >> 4) == 8'd6 : (octets[14] >> 4) == 8'd6;
+  assign next_header = has_tag ? octets[24] : octets[20];
   assign has_srh = next_header == 8'd43;
   assign plain = (next_header == 8'd4) | (next_header == 8'd41);
 
   // Read the SRH fixed part
-  assign srh_next = has_tag ? byte_at(SRH_TAGGED) : byte_at(SRH_UNTAGGED);
-  assign length = has_tag ? byte_at(SRH_TAGGED + 1) : byte_at(SRH_UNTAGGED + 1);
-  assign routing_type = has_tag ? byte_at(SRH_TAGGED + 2) : byte_at(SRH_UNTAGGED + 2);
-  assign left = has_tag ? byte_at(SRH_TAGGED + 3) : byte_at(SRH_UNTAGGED + 3);
-  assign last_entry = has_tag ? byte_at(SRH_TAGGED + 4) : byte_at(SRH_UNTAGGED + 4);
+  assign srh_next = has_tag ? octets[SRH_TAGGED] : octets[SRH_UNTAGGED];
+  assign length = has_tag ? octets[SRH_TAGGED + 1] : octets[SRH_UNTAGGED + 1];
+  assign routing_type = has_tag ? octets[SRH_TAGGED + 2] : octets[SRH_UNTAGGED + 2];
+  assign left = has_tag ? octets[SRH_TAGGED + 3] : octets[SRH_UNTAGGED + 3];
+  assign last_entry = has_tag ? octets[SRH_TAGGED + 4] : octets[SRH_UNTAGGED + 4];
 
   assign srh_bad = (routing_type != 8'd4) | (last_entry > 8'd4) | (left > last_entry) |
                    ({2'b00, length} < {1'b0, last_entry, 1'b0} + 10'd2);

@@ -1,7 +1,8 @@
 // Two-entry port buffer
 
 module gw_port_buffer #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int SIDEBAND_BITS = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,10 +18,12 @@ module gw_port_buffer #(
 );
 
   localparam int GROUPS = (WIDTH + 63) / 64;
+  localparam int PAYLOAD_BITS = WIDTH - SIDEBAND_BITS;
 
   logic              skid_valid;
   logic [GROUPS-1:0] skid_select;
   logic [WIDTH-1:0]  skid_data;
+  logic [PAYLOAD_BITS-1:0] out_payload;
   logic              in_fire;
   logic              out_free;
   logic              out_load;
@@ -78,9 +81,29 @@ module gw_port_buffer #(
 
   // Load the output word, from the skid entry first
   always_ff @(posedge out_clk) begin
-    for (int k = 0; k < WIDTH; k++) begin
-      out_data[k] <= skid_select[k / 64] ? skid_data[k] : in_data[k];
+    for (int k = 0; k < PAYLOAD_BITS; k++) begin
+      out_payload[k] <= skid_select[k / 64] ? skid_data[k] : in_data[k];
     end
+  end
+
+  // Keep the top bits of the word on the free-running clock with a reset,
+  // so that sideband flags read 0 rather than unknown until the first word
+  if (SIDEBAND_BITS > 0) begin : g_sideband
+    logic [SIDEBAND_BITS-1:0] out_sideband;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_sideband <= '0;
+      end else if (out_load) begin
+        for (int k = PAYLOAD_BITS; k < WIDTH; k++) begin
+          out_sideband[k - PAYLOAD_BITS] <= skid_select[k / 64] ? skid_data[k] : in_data[k];
+        end
+      end
+    end
+
+    assign out_data = {out_sideband, out_payload};
+  end else begin : g_payload_only
+    assign out_data = out_payload;
   end
 
   // Park a word while the output is held

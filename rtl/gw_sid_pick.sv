@@ -14,9 +14,9 @@ module gw_sid_pick #(
   logic [SLOTS-1:0][127:0] choice;
 
   // Halfwords outside this part of the window read as zero
-  function automatic logic [15:0] half(input int position);
+  function automatic logic [15:0] half(input logic [COUNT*16-1:0] source, input int position);
     if ((position >= FIRST) && (position < FIRST + COUNT)) begin
-      return halves[(FIRST + COUNT - 1 - position) * 16 +: 16];
+      return source[(FIRST + COUNT - 1 - position) * 16 +: 16];
     end
     return 16'h0000;
   endfunction
@@ -24,7 +24,7 @@ module gw_sid_pick #(
   // Lay out the candidates of every slot
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar index = 0; index < 8; index++) begin : g_half
-      assign choice[slot][127-16*index -: 16] = half(int'(BASE[slot]) + index);
+      assign choice[slot][127-16*index -: 16] = half(halves, int'(BASE[slot]) + index);
     end
   end
 
