@@ -5,7 +5,7 @@ EQUIV_DIR := $(BUILD)/equiv
 EQUIV_BUDGET := 600
 
 # The last stage of the flow, whose database is proved
-EQUIV_STAGE := placed
+EQUIV_STAGE := final
 
 # Scan outputs are tied off in the RTL and stitched by the layout, so both sides lose them
 EQUIV_DROP := scan_out
