@@ -18,3 +18,6 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # Versions, which every stage stamp records
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null; $(PNR) -version 2>/dev/null)
+
+# The router's own repair of a routed database, which the repair stage sources
+FLOW_REPAIR_HOOK := tools/hooks/repair_routed.tcl
