@@ -9,20 +9,28 @@ SLICE := $(BUILD)/gw_slice
 TOP := $(BUILD)/ermenek_gw
 VIEWS := $(SLICE)/views
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-timing top-synth top-views top-floorplan top-place top-timing \
-  check-floorplan check-floorplan-top pictures ci clean FORCE
+.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-finish slice-gds top-gds \
+  check-floorplan check-floorplan-top pictures signoff ci clean FORCE
 all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-place: $(SLICE)/placed.odb
 slice-timing: $(SLICE)/timing.func.txt $(SLICE)/timing.mbist.txt
+slice-cts: $(SLICE)/cts.odb
+slice-route: $(SLICE)/routed.odb
+slice-repair: $(SLICE)/repaired.odb
+slice-finish: $(SLICE)/final.odb
 top-synth: $(TOP)/synth.v
 check-floorplan: $(SLICE)/floorplan.checked
 top-views: $(VIEWS)/gw_slice_slow.lib $(VIEWS)/gw_slice_fast.lib $(VIEWS)/gw_slice_typical.lib
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/placed.odb
 top-timing: $(TOP)/timing.func.txt $(TOP)/timing.mbist.txt
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/routed.odb
+top-repair: $(TOP)/repaired.odb
+top-finish: $(TOP)/final.odb
 check-floorplan-top: $(TOP)/floorplan.checked
 
 # Kit views at the slow corner, for the threshold voltages in use
@@ -116,6 +124,46 @@ $(SLICE)/floorplan.checked: $(SLICE)/check.stamp
 	@grep -q "^Floorplan check passed" $(SLICE)/logs/check_floorplan.log
 	@touch $@
 
+# Slice clock tree, routing and finish, timed at the slow and fast corners
+STAGE_ENV = $(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_REPORTS=$(SLICE)/reports FLOW_ROUTE_SETTINGS=flow/gw_slice.route_settings.tcl
+SLICE_CTS := flow/clock_tree.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+$(SLICE)/cts.stamp: $(SLICE)/placed.odb FORCE
+	$(call stamp,$@,$(SLICE)/placed.odb $(SLICE_CTS) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(SLICE)/cts.odb: $(SLICE)/cts.stamp
+	@echo "Building the clock tree of gw_slice"
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/placed.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/clock_tree.tcl > $(SLICE)/logs/cts.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/cts.log; exit 1; }
+
+SLICE_ROUTE := flow/route.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+$(SLICE)/route.stamp: $(SLICE)/cts.odb FORCE
+	$(call stamp,$@,$(SLICE)/cts.odb $(SLICE_ROUTE) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(SLICE)/routed.odb: $(SLICE)/route.stamp
+	@echo "Routing gw_slice"
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/cts.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ FLOW_GLOBAL=$(SLICE)/global_routed.odb \
+	  $(PNR_RUN) flow/route.tcl > $(SLICE)/logs/route.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/route.log; exit 1; }
+
+SLICE_REPAIR := flow/route_repair.tcl $(FLOW_REPAIR_HOOK) flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+$(SLICE)/repair.stamp: $(SLICE)/routed.odb FORCE
+	$(call stamp,$@,$(SLICE)/routed.odb $(SLICE_REPAIR) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(SLICE)/repaired.odb: $(SLICE)/repair.stamp
+	@echo "Repairing the timing of the routed gw_slice"
+	@$(STAGE_ENV) FLOW_REPAIR_HOOK=$(FLOW_REPAIR_HOOK) FLOW_INPUT=$(SLICE)/routed.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/route_repair.tcl > $(SLICE)/logs/repair.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/repair.log; exit 1; }
+
+SLICE_FINISH := flow/finish.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+$(SLICE)/finish.stamp: $(SLICE)/repaired.odb FORCE
+	$(call stamp,$@,$(SLICE)/repaired.odb $(SLICE_FINISH) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
+$(SLICE)/final.odb: $(SLICE)/finish.stamp
+	@echo "Filling and extracting gw_slice"
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/repaired.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(SLICE)/final.def \
+	  FLOW_SPEF=$(SLICE)/final.spef \
+	  $(PNR_RUN) flow/finish.tcl > $(SLICE)/logs/finish.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/finish.log; exit 1; }
+$(SLICE)/final.def $(SLICE)/final.spef: $(SLICE)/final.odb ;
+
 # Top synthesis, with the slice as a black box
 TOP_SDC := constraints/ermenek_gw.func.sdc constraints/ermenek_gw.common.sdc constraints/ermenek_gw.core.sdc
 $(TOP)/synth.stamp: FORCE
@@ -127,29 +175,29 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	  SYNTH_REPORTS=$(TOP)/reports/synth SYNTH_NETLIST=$@ $(SYNTH_RUN) > $(TOP)/logs/synth.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/synth.log; exit 1; }
 
-# Slice views for the top: abstract and one timing view a corner
+# Slice views for the top, from the routed slice: abstract and one timing view a corner
 FAST_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS)) $(SRAM_LIBS)
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS)) $(SRAM_LIBS)
 TOP_FLOW_ENV = $(FLOW_ENV) FLOW_SLICE_LEF=$(VIEWS)/gw_slice.lef FLOW_SLICE_LIB=$(VIEWS)/gw_slice_slow.lib
-$(VIEWS)/views.stamp: $(SLICE)/placed.odb FORCE
-	$(call stamp,$@,$(SLICE)/placed.odb flow/top/slice_views.tcl flow/read_kit.tcl $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
+$(VIEWS)/views.stamp: $(SLICE)/final.odb FORCE
+	$(call stamp,$@,$(SLICE)/final.odb $(SLICE)/final.spef flow/top/slice_views.tcl flow/read_kit.tcl $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
 $(VIEWS)/gw_slice_slow.lib: $(VIEWS)/views.stamp
 	@echo "Writing the slice abstract and slow view"
 	@mkdir -p $(SLICE)/logs
-	$(FLOW_ENV) FLOW_INPUT=$(SLICE)/placed.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_CORNER=slow FLOW_LIB=$@ \
+	$(FLOW_ENV) FLOW_INPUT=$(SLICE)/final.odb FLOW_SPEF=$(SLICE)/final.spef FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_CORNER=slow FLOW_LIB=$@ \
 	  FLOW_LEF=$(VIEWS)/gw_slice.lef $(PNR_RUN) flow/top/slice_views.tcl > $(SLICE)/logs/views.slow.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/views.slow.log; exit 1; }
 $(VIEWS)/gw_slice.lef: $(VIEWS)/gw_slice_slow.lib ;
 $(VIEWS)/gw_slice_fast.lib: $(VIEWS)/views.stamp
 	@echo "Writing the slice fast view"
 	@mkdir -p $(SLICE)/logs
-	$(FLOW_ENV) FLOW_LIBS="$(FAST_LIBS)" FLOW_INPUT=$(SLICE)/placed.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_CORNER=fast \
+	$(FLOW_ENV) FLOW_LIBS="$(FAST_LIBS)" FLOW_INPUT=$(SLICE)/final.odb FLOW_SPEF=$(SLICE)/final.spef FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_CORNER=fast \
 	  FLOW_LIB=$@ $(PNR_RUN) flow/top/slice_views.tcl > $(SLICE)/logs/views.fast.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/views.fast.log; exit 1; }
 $(VIEWS)/gw_slice_typical.lib: $(VIEWS)/views.stamp
 	@echo "Writing the slice typical view"
 	@mkdir -p $(SLICE)/logs
-	$(FLOW_ENV) FLOW_LIBS="$(TYPICAL_LIBS)" FLOW_INPUT=$(SLICE)/placed.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_CORNER=typical \
+	$(FLOW_ENV) FLOW_LIBS="$(TYPICAL_LIBS)" FLOW_INPUT=$(SLICE)/final.odb FLOW_SPEF=$(SLICE)/final.spef FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_CORNER=typical \
 	  FLOW_LIB=$@ $(PNR_RUN) flow/top/slice_views.tcl > $(SLICE)/logs/views.typical.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/views.typical.log; exit 1; }
 
@@ -197,6 +245,61 @@ $(TOP)/floorplan.checked: $(TOP)/check.stamp
 	@grep -q "^Floorplan check passed" $(TOP)/logs/check_floorplan.log
 	@touch $@
 
+# Top clock tree, routing and finish, with the slices by their slow and fast views
+TOP_STAGE_ENV = $(FLOW_ENV) FLOW_SETTINGS=flow/top/settings.tcl FLOW_ROUTE_SETTINGS=flow/top/route_settings.tcl \
+  FLOW_LIBS="$(LIBS) $(VIEWS)/gw_slice_slow.lib" FLOW_FAST_LIBS="$(FAST_LIBS) $(VIEWS)/gw_slice_fast.lib" \
+  FLOW_REPORTS=$(TOP)/reports
+TOP_VIEWS := $(VIEWS)/gw_slice.lef $(VIEWS)/gw_slice_slow.lib $(VIEWS)/gw_slice_fast.lib
+TOP_STAGE := flow/read_corners.tcl flow/top/settings.tcl flow/top/route_settings.tcl
+$(TOP)/cts.stamp: $(TOP)/placed.odb FORCE
+	$(call stamp,$@,$(TOP)/placed.odb flow/clock_tree.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	@echo "Building the clock trees of ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/placed.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/clock_tree.tcl > $(TOP)/logs/cts.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/cts.log; exit 1; }
+
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	$(call stamp,$@,$(TOP)/cts.odb flow/route.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/routed.odb: $(TOP)/route.stamp
+	@echo "Routing ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/cts.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_GLOBAL=$(TOP)/global_routed.odb \
+	  $(PNR_RUN) flow/route.tcl > $(TOP)/logs/route.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/route.log; exit 1; }
+
+$(TOP)/repair.stamp: $(TOP)/routed.odb FORCE
+	$(call stamp,$@,$(TOP)/routed.odb flow/route_repair.tcl $(FLOW_REPAIR_HOOK) $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/repaired.odb: $(TOP)/repair.stamp
+	@echo "Repairing the timing of the routed ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_REPAIR_HOOK=$(FLOW_REPAIR_HOOK) FLOW_INPUT=$(TOP)/routed.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/route_repair.tcl > $(TOP)/logs/repair.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/repair.log; exit 1; }
+
+$(TOP)/finish.stamp: $(TOP)/repaired.odb FORCE
+	$(call stamp,$@,$(TOP)/repaired.odb flow/finish.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+$(TOP)/final.odb: $(TOP)/finish.stamp
+	@echo "Filling and extracting ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/repaired.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(TOP)/final.def \
+	  FLOW_SPEF=$(TOP)/final.spef \
+	  $(PNR_RUN) flow/finish.tcl > $(TOP)/logs/finish.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/finish.log; exit 1; }
+$(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb ;
+
+# GDS of each level, streamed with the cells' own layouts. The kit's SRAM
+# models have an abstract only, so they stay empty cells.
+GDS_MERGE = python3 scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --empty 'fakeram_*'
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(SLICE)/final.gds: $(SLICE)/final.def scripts/gds_merge.py
+	@echo "Writing the GDS of gw_slice"
+	$(GDS_MERGE) --def $< --lef $(LEFS) --gds $(CELL_GDS) --out $@ > $(SLICE)/logs/gds.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/gds.log; exit 1; }
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(VIEWS)/gw_slice.lef scripts/gds_merge.py
+	@echo "Writing the GDS of ermenek_gw"
+	$(GDS_MERGE) --def $< --lef $(LEFS) $(VIEWS)/gw_slice.lef --gds $(CELL_GDS) $(SLICE)/final.gds --out $@ \
+	  > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+slice-gds: $(SLICE)/final.gds
+top-gds: $(TOP)/final.gds
+
 # Layout pictures of the placed levels, for the README
 PICTURE_TOOL := openroad -no_splash -exit
 PICTURE_ENV = PICTURE_LEFS="$(LEFS) $(VIEWS)/gw_slice.lef" QT_QPA_PLATFORM=offscreen
@@ -208,6 +311,10 @@ pictures: $(SLICE)/placed.def $(TOP)/placed.def
 	  $(PICTURE_TOOL) scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1
 	convert $(BUILD)/gw_slice.png -resize 25% doc/images/gw_slice_placed.png
 	convert $(BUILD)/ermenek_gw.png -resize 25% doc/images/ermenek_gw_placed.png
+
+# Both levels to GDS, the whole sign-off of each, and the project's own checks
+signoff: slice-gds top-gds top-views
+	scripts/signoff.sh
 
 # Checks that continuous integration runs on every landing
 ci:
@@ -221,3 +328,5 @@ clean:
 FORCE:
 
 include tools/equiv.mk
+include mk/tests.mk
+include mk/checks.mk

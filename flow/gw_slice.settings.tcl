@@ -7,6 +7,8 @@ set floorplan(macro_grid) 2.16
 set floorplan(core_margin) 2.16
 set floorplan(channel_min) 6.0
 set floorplan(macro_halo) 2.0
+# Stacked SRAMs stand at least this far apart
+set floorplan(macro_gap) 0.5
 set floorplan(sid_master) fakeram_256x64
 set floorplan(table_master) fakeram_256x128
 set floorplan(adjacency_pattern) {*adjacency*}

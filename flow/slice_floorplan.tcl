@@ -97,17 +97,29 @@ set site [[[ord::get_db] findMaster $taps(master)] getSite]
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 set margin $floorplan(core_margin)
-set stack_height 0.0
-foreach name [concat $sids $adjacency] {
-  set master [[$block findInst $name] getMaster]
-  set stack_height [expr {$stack_height + [microns [$master getHeight]]}]
-}
-set rows [expr {int(ceil($stack_height / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
 proc snap {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
+
+# Stack SRAMs upwards from 0, each on the macro grid and clear of the one
+# below it, since the router can't reach a pin right beside the next macro's
+# obstruction. Returns the offset of each SRAM and the stack's height.
+proc stack_offsets {names} {
+  global floorplan
+  set offsets {}
+  set y 0.0
+  foreach name $names {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    lappend offsets $y
+    set top [expr {$y + [microns [$master getHeight]]}]
+    set y [snap [expr {$top + $floorplan(macro_gap)}] $floorplan(macro_grid)]
+  }
+  return [list $offsets $top]
+}
+set stack_height [lindex [stack_offsets [concat $sids $adjacency]] 1]
+set rows [expr {int(ceil($stack_height / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
 
 # Group the route SRAMs into columns of three
 set table_master [[ord::get_db] findMaster $floorplan(table_master)]
@@ -146,17 +158,11 @@ set x [expr {$margin + $strip}]
 set placements {}
 proc stack {names x orientation} {
   global margin core_height placements floorplan
-  set height 0.0
-  foreach name $names {
-    set master [[[ord::get_db_block] findInst $name] getMaster]
-    set height [expr {$height + [microns [$master getHeight]]}]
-  }
+  lassign [stack_offsets $names] offsets height
   set grid $floorplan(macro_grid)
   set y [expr {floor(($margin + ($core_height - $height) / 2) / $grid) * $grid}]
-  foreach name $names {
-    set master [[[ord::get_db_block] findInst $name] getMaster]
-    lappend placements $name $x $y $orientation
-    set y [expr {$y + [microns [$master getHeight]]}]
+  foreach name $names offset $offsets {
+    lappend placements $name $x [expr {$y + $offset}] $orientation
   }
 }
 stack [concat $sids $adjacency] $x R0

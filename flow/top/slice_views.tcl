@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. read_kit.tcl]
 read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
 
 # Read the constraints without their driving cells. A timing model counts the
 # clock port's driving cell into every arc, which would hide hold at the top.
@@ -11,9 +12,8 @@ read_sdc $::env(FLOW_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(FLOW_SPEF)
 
 # Write the view of this session's one corner, and the abstract once
 set corner $::env(FLOW_CORNER)

@@ -1,0 +1,28 @@
+# Slice clock tree and routing settings
+
+# Clock tree
+set cts(wire_layer) M5
+set cts(root_buffer) BUFx16f_ASAP7_75t_SL
+set cts(buffers) {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Port registers must stay within 30 ps of the mean arrival, so the tree is held to 25 ps.
+set cts(max_skew) 25
+set cts(cluster_size) 24
+set cts(cluster_diameter) 40
+set cts(setup_margin) 15
+# Flat timing reads hold inside the slice a few ps worse than the slice alone.
+set cts(hold_margin) 8
+
+# Routing
+set route(repair_passes) 10
+set route(signal_layers) M2-M6
+set route(clock_layers) M4-M6
+set route(bottom_layer) M1
+set route(top_layer) M6
+set route(adjustments) {M2 0.5 M3 0.3 M4-M6 0.2}
+set route(congestion_iterations) 50
+set route(setup_margin) 10
+set route(hold_margin) 8
+set route(repair_rounds) 3
+
+# Finish, with fill of each threshold voltage, since rows keep their implant
+set finish(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,19 @@
+# Timing repair of a routed level
+
+source $::env(FLOW_SETTINGS)
+source $::env(FLOW_ROUTE_SETTINGS)
+source [file join [file dirname [info script]] read_corners.tcl]
+read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+
+# Repair setup, hold and limits on extracted wires, and route the changes
+source $::env(FLOW_REPAIR_HOOK)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+write_db $::env(FLOW_OUTPUT)
