@@ -154,10 +154,14 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
      - Raises ``mbist_mode`` and starts MBIST under full-rate traffic. Every
        window admitted before is delivered and checked. ``mbist_mode`` falls
        in mid-run (done and aborted), a table command is offered at once,
-       and traffic and table writes go on after the clear. Last,
+       and traffic and table writes go on after the clear. Then
        ``mbist_mode`` falls right after the COMMAND write, before the run
-       starts.
-     - R2, R4
+       starts. Last, the fall comes one core cycle later after each new
+       COMMAND write, until the first fall after which the tables are
+       cleared, so that the run is stopped in each cycle from the command's
+       arrival to the collars taking the SRAMs. Every step must end with
+       STATUS done and aborted and no fail bit.
+     - section MBIST, R2, R4
    * - ``resets``
      - A core reset alone in mid-traffic, with a header and a COMMAND write
        in the first cycle after it; a core reset in each beat of a header;
@@ -310,3 +314,191 @@ Figures
      - ``mbist``
      - under 50,000
      - 5,159 to 5,162, by the phase of hclk
+
+Scan shift and reset simulations
+--------------------------------
+
+Two short simulations stand beside the bench. Both run in the four-state
+simulator that ``tools/README.rst`` names, and every make target below prints
+its progress, ends with one line that starts with ``PASSED`` or ``FAILED``,
+and exits non-zero on failure. Logs and generated files are placed in
+``build/tests/``.
+
+Scan flush
+~~~~~~~~~~
+
+The flush runs on the layout's netlists without timing, with the kit's cell
+models and the project's SRAM models, so every flop starts unknown. The kit
+models only its RVT cells. The LVT and SLVT cells have the same functions, so
+their models are copies with the cell suffix changed.
+
+``tests/scan/chain_params.tcl`` reads the chain order that the flow writes at
+each level. It checks that the order names every scan flop of the netlist and
+no other, and writes each chain's length and polarity for the bench. A chain
+inverts when it holds an odd number of flops, because every scan flop has
+only an inverted output. At the top, chain ``12N+k`` is chain ``k`` of slice
+N, and chains 48 to 59 are the spine's.
+
+The bench holds the reset for 20 cycles of the 10 ns ``scan_clk`` with
+``scan_en`` low, releases it, raises ``scan_en`` and shifts a pseudo-random
+pattern into every chain at once for the longest chain plus 64 cycles. Each
+chain gets its own pattern, so that two swapped chains of equal length still
+fail. At the top, ``test_mode`` is high and ``core_clk`` and ``hclk`` are held
+low, so every flop must shift on ``scan_clk`` through its clock mux. For each
+chain the bench finds the delay and polarity at which ``scan_out`` repeats
+the pattern, and prints them beside the chain order's figures.
+
+A chain passes when its measured length and polarity equal the order's and
+its output is known in every cycle after the first bit arrives. The run
+passes when every chain passes and the number of chains equals the number of
+scan ports (12 in the slice, 60 at the top). A missing netlist or chain
+order, an order without chains and an order that does not match the netlist
+all fail. The chain order and the netlist must therefore come from the same
+layout run.
+
+.. list-table:: Flush of the placed netlists
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Measured length
+     - Polarity
+     - Run time
+   * - ``gw_slice``
+     - 0 to 10, 11
+     - 838, 830
+     - not inverting
+     - 1 s
+   * - ``ermenek_gw``
+     - 0 to 47 (four slices)
+     - as in the slice
+     - not inverting
+     - 3 s
+   * - ``ermenek_gw``
+     - 48 to 52, 54 to 57
+     - 1,148
+     - not inverting
+     -
+   * - ``ermenek_gw``
+     - 53, 58
+     - 1,149
+     - inverting
+     -
+   * - ``ermenek_gw``
+     - 59 (``hclk`` flops)
+     - 370
+     - not inverting
+     -
+
+Every measured figure equals the chain order's. The routed netlists have not
+been run yet.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The reset benches (``tests/reset/``) start from unknown state. They hold
+``core_rst_n`` low for 24 ``core_clk`` cycles and ``ahb_hresetn`` for 6
+``hclk`` cycles, more than the minimum lengths in the interface
+specification, section Resets. ``test_mode``, ``scan_en`` and
+``mbist_mode`` are low, ``scan_clk`` is held low, and every other input that
+is not a clock or a reset is unknown. In the slice bench, ``rst_n`` takes the
+place of both resets. When the resets end, the handshakes go idle: no header
+or table beat is offered, no MBIST operation, and no AHB-Lite transfer, with
+``ahb_hready`` high. The bench then samples the outputs in each of the 40
+``core_clk`` cycles after the later reset ends, and the AHB-Lite outputs in
+each ``hclk`` cycle of that time.
+
+Each level has two runs. In the first, the data inputs are idle and the
+rewrite ports are ready. In the second (``+data_unknown``), the data inputs
+stay unknown and ``rw_ready`` is low, which shows that unknown data reaches
+no control output and that a valid flop without its reset stays unknown for
+the whole run. Unknown handshakes after reset are not tested, because the
+ports rightly pass them on. For example, ``hdrN_ready`` becomes unknown
+when ``hdrN_valid`` stays unknown, since the spine's input buffer may take
+beats while the slice clears its tables.
+
+A run fails when a control output is unknown in any sample. Data outputs
+are reported and may be unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Control outputs
+     - Data outputs, and why they may be unknown
+   * - ``ermenek_gw``
+     - ``hdrN_ready``, ``rwN_valid``, ``rwN_punt``, ``rwN_reason``,
+       ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, and ``pass_out``
+       from the fourth cycle after ``pass_in`` is idle
+     - ``rwN_data`` and ``rwN_strip``, which ``rwN_valid`` qualifies;
+       ``pass_out`` while unknown words from ``pass_in`` pass, because the
+       bus has no valid; ``scan_out``, which is used only in shift mode
+   * - ``gw_slice``
+     - ``hdr_ready``, ``rw_valid``, ``rw_punt``, ``rw_reason``,
+       ``tbl_ready``, ``bist_idle``, ``bist_fail``
+     - ``rw_data`` and ``rw_strip``, which ``rw_valid`` qualifies;
+       ``scan_out``
+
+``ahb_hrdata`` is held to a known value even outside a read data phase,
+which is stricter than AHB-Lite asks.
+
+Every run of both levels passes on the RTL and on the placed netlists, each
+in about a second. A top netlist placed before the port buffers reset their
+sideband bits failed, with ``rwN_punt`` and ``rwN_reason`` unknown in all
+40 cycles, because those flops were on the gated clock of the output word,
+which does not run during reset.
+
+Checks on broken inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-sim-broken`` writes copies of the netlists in which one flop is
+bypassed (``tests/scan/break_chain.tcl`` connects a flop's scan input to that
+of the flop before it): slice chain 5 at position 400, and spine chain 50 at
+position 600. ``make reset-sim-broken`` writes a copy of ``gw_encap.sv``
+without the reset of ``rw_valid``. Each target passes only when the
+simulation fails on the expected fault: exactly one chain wrong, named in the
+report, or ``rw_valid`` (``rw0_valid`` at the top) unknown after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``scan-sim-broken``
+     - slice chain 5 measured 837 inverting against 838, spine chain 50
+       measured 1,147 inverting against 1,148
+   * - ``reset-sim-broken``
+     - ``rw_valid`` unknown in the slice, ``rw0_valid`` to ``rw3_valid``
+       unknown at the top
+
+Running them
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make scan-sim``
+     - the flush at both levels
+   * - ``make scan-sim-broken``
+     - the flush on the broken netlist copies
+   * - ``make reset-sim``
+     - both reset runs at both levels on the RTL
+   * - ``make reset-sim-netlist``
+     - both reset runs at both levels on the netlists
+   * - ``make reset-sim-broken``
+     - the reset runs on the broken RTL copy
+
+The netlists are ``SLICE_NETLIST`` and ``TOP_NETLIST``, by default the
+routed ``build/gw_slice/final.v`` and ``build/ermenek_gw/final.v``. The
+slice netlist serves all four slice instances at the top. The chain orders
+are ``SLICE_CHAINS`` and ``TOP_CHAINS``, by default the ``scan_chains.txt``
+of each level. ``TEST_SEED`` (1) seeds the patterns, and a run that takes
+longer than ``TEST_TIMEOUT`` (900 s) fails. Before routing you can run the
+flush on placed netlists written from the same databases as the chain
+orders:
+
+.. code-block:: sh
+
+   make scan-sim SLICE_NETLIST=build/gw_slice/placed.v TOP_NETLIST=build/ermenek_gw/placed.v

@@ -21,6 +21,7 @@ module ermenek_gw_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AHB_RESET_CYCLES = 4;
   localparam int MARCH_CYCLES = 5120;
+  localparam int STOP_DELAY_LIMIT = 100;
 
   // Run settings
   string test_name;
@@ -2434,13 +2435,49 @@ module ermenek_gw_tb;
     end
   endtask
 
+  // Raise mbist_mode, write an MBIST command and lower the mode delay core cycles after the write.
+  // A run stopped before the collars took the SRAMs may keep the tables, and a clear would close
+  // intake for 256 cycles, so the first window taken tells the two outcomes apart.
+  task automatic stop_early(int delay, output bit cleared);
+    logic [31:0] status;
+    logic [31:0] none [4];
+    longint done_cycle;
+    longint fall_cycle;
+    int taken;
+    none = '{32'h0, 32'h0, 32'h0, 32'h0};
+    raise_mbist();
+    ahb_wait(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b1, ADDRESS_COMMAND, 3'd2, 32'h0001_0000, 0));
+    wait_core(delay);
+    set_mbist_mode(1'b0);
+    fall_cycle = core_cycle;
+    intake_closed = 1'b0;
+    taken = windows_sent[0] + windows_sent[1] + windows_sent[2] + windows_sent[3];
+    while (taken == windows_sent[0] + windows_sent[1] + windows_sent[2] + windows_sent[3] &&
+           core_cycle < fall_cycle + CLEAR_CYCLES) begin
+      @(posedge core_clk);
+    end
+    cleared = core_cycle >= fall_cycle + CLEAR_CYCLES;
+    if (cleared) begin
+      $display("BENCH fall %0d cycles after the COMMAND write: the tables were cleared", delay);
+      apply_mbist_clear(fall_cycle);
+    end else begin
+      $display("BENCH fall %0d cycles after the COMMAND write: the tables were kept", delay);
+      release_mbist_windows();
+    end
+    poll_until_done(5000, status, done_cycle);
+    wait_not_busy(5000);
+    ahb_check(ADDRESS_STATUS, 32'h6, $sformatf("STATUS after mbist_mode fell %0d cycles after the command", delay));
+    check_fail_registers(none, "run stopped early");
+  endtask
+
   task automatic run_mbist_traffic();
     logic [31:0] status;
     longint done_cycle;
-    longint fall_cycle;
     logic [31:0] none [4];
     int taken;
     int command;
+    int delay;
+    bit cleared;
     none = '{32'h0, 32'h0, 32'h0, 32'h0};
     plan.make_realistic(main_rng, 2, 2, 16, 1'b0);
     power_on();
@@ -2484,30 +2521,25 @@ module ermenek_gw_tb;
     load_plan(1'b1);
     wait_results(300);
 
-    // mbist_mode falls while the controller still waits for the pipes to empty. The collars never
-    // took the SRAMs, so the tables may be kept; a clear would close intake for 256 cycles.
+    // mbist_mode falls right after the COMMAND write, before the run starts
     $display("BENCH mbist_mode falls before the run starts");
-    raise_mbist();
-    ahb_wait(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b1, ADDRESS_COMMAND, 3'd2, 32'h0001_0000, 0));
-    set_mbist_mode(1'b0);
-    fall_cycle = core_cycle;
-    intake_closed = 1'b0;
-    taken = windows_sent[0] + windows_sent[1] + windows_sent[2] + windows_sent[3];
-    while (taken == windows_sent[0] + windows_sent[1] + windows_sent[2] + windows_sent[3] &&
-           core_cycle < fall_cycle + CLEAR_CYCLES) begin
-      @(posedge core_clk);
+    stop_early(0, cleared);
+    wait_results(100);
+    load_plan(1'b1);
+    wait_results(300);
+
+    // Move the fall later one cycle at a time until the collars have taken the SRAMs, so that
+    // the run is stopped in each cycle between the command and the first March operation
+    $display("BENCH mbist_mode falls later after each COMMAND write");
+    cleared = 1'b0;
+    for (delay = 1; delay <= STOP_DELAY_LIMIT && !cleared; delay++) begin
+      stop_early(delay, cleared);
+      wait_results(20);
     end
-    if (core_cycle >= fall_cycle + CLEAR_CYCLES) begin
-      $display("BENCH the tables were cleared after a run that never started");
-      apply_mbist_clear(fall_cycle);
-    end else begin
-      $display("BENCH the tables were kept after a run that never started");
-      release_mbist_windows();
+    if (!cleared) begin
+      fail($sformatf("the run had not started %0d cycles after the COMMAND write", STOP_DELAY_LIMIT));
     end
-    poll_until_done(5000, status, done_cycle);
-    wait_not_busy(5000);
-    ahb_check(ADDRESS_STATUS, 32'h6, "STATUS after mbist_mode fell before the run");
-    check_fail_registers(none, "run stopped before it started");
+    $display("BENCH the first fall that cleared the tables came %0d cycles after the COMMAND write", delay - 1);
     wait_results(100);
     load_plan(1'b1);
     wait_results(300);
