@@ -95,7 +95,7 @@ $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
 	  || { tail -20 $(SLICE)/logs/floorplan.log; exit 1; }
 
 # Slice placement: first placement, scan chains, timing-driven placement and repair
-SLICE_PLACE := flow/slice_place.tcl flow/scan_stitch.tcl flow/read_kit.tcl flow/gw_slice.settings.tcl
+SLICE_PLACE := flow/slice_place.tcl flow/scan_stitch.tcl flow/keep_port_buffers.tcl flow/read_kit.tcl flow/gw_slice.settings.tcl
 $(SLICE)/place.stamp: $(SLICE)/floorplan.odb FORCE
 	$(call stamp,$@,$(SLICE)/floorplan.odb $(SLICE_PLACE) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
 $(SLICE)/placed.odb: $(SLICE)/place.stamp
@@ -135,12 +135,21 @@ $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 	  $(PNR_RUN) flow/clock_tree.tcl > $(SLICE)/logs/cts.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/cts.log; exit 1; }
 
+SLICE_SHIFT_HOLD := flow/shift_hold.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+$(SLICE)/shift_hold.stamp: $(SLICE)/cts.odb FORCE
+	$(call stamp,$@,$(SLICE)/cts.odb $(SLICE_SHIFT_HOLD) constraints/gw_slice.shift.sdc $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(SLICE)/shift_held.odb: $(SLICE)/shift_hold.stamp
+	@echo "Repairing the shift hold of gw_slice"
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/cts.odb FLOW_SDC=constraints/gw_slice.shift.sdc FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/shift_hold.tcl > $(SLICE)/logs/shift_hold.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/shift_hold.log; exit 1; }
+
 SLICE_ROUTE := flow/route.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
-$(SLICE)/route.stamp: $(SLICE)/cts.odb FORCE
-	$(call stamp,$@,$(SLICE)/cts.odb $(SLICE_ROUTE) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(SLICE)/route.stamp: $(SLICE)/shift_held.odb FORCE
+	$(call stamp,$@,$(SLICE)/shift_held.odb $(SLICE_ROUTE) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
 $(SLICE)/routed.odb: $(SLICE)/route.stamp
 	@echo "Routing gw_slice"
-	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/cts.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ FLOW_GLOBAL=$(SLICE)/global_routed.odb \
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/shift_held.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ FLOW_GLOBAL=$(SLICE)/global_routed.odb \
 	  $(PNR_RUN) flow/route.tcl > $(SLICE)/logs/route.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/route.log; exit 1; }
 
@@ -204,7 +213,7 @@ $(VIEWS)/gw_slice_typical.lib: $(VIEWS)/views.stamp
 # Top floorplan: outline, slices, pins, regions, power grid and scan flops
 TOP_FLOORPLAN := flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl flow/top/pins.tcl \
   flow/top/regions.tcl flow/top/settings.tcl flow/read_kit.tcl
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(VIEWS)/gw_slice_slow.lib FORCE
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(VIEWS)/gw_slice_slow.lib $(VIEWS)/gw_slice_fast.lib $(VIEWS)/gw_slice_typical.lib FORCE
 	$(call stamp,$@,$(TOP)/synth.v $(VIEWS)/gw_slice.lef $(VIEWS)/gw_slice_slow.lib $(TOP_FLOORPLAN) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	@echo "Floorplanning ermenek_gw"
@@ -215,7 +224,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 $(TOP)/bumps.csv $(TOP)/power_sources.toml: $(TOP)/floorplan.odb ;
 
 # Top placement: first placement, scan chains, timing-driven placement and repair
-TOP_PLACE := flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/settings.tcl flow/read_kit.tcl
+TOP_PLACE := flow/top/place.tcl flow/top/scan_stitch.tcl flow/keep_port_buffers.tcl flow/top/settings.tcl flow/read_kit.tcl
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$@,$(TOP)/floorplan.odb $(TOP_PLACE) $(TOP_SDC) $(VIEWS)/gw_slice_slow.lib $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
 $(TOP)/placed.odb: $(TOP)/place.stamp
@@ -251,7 +260,7 @@ TOP_STAGE_ENV = $(FLOW_ENV) FLOW_SETTINGS=flow/top/settings.tcl FLOW_ROUTE_SETTI
   FLOW_REPORTS=$(TOP)/reports
 TOP_VIEWS := $(VIEWS)/gw_slice.lef $(VIEWS)/gw_slice_slow.lib $(VIEWS)/gw_slice_fast.lib
 TOP_STAGE := flow/read_corners.tcl flow/top/settings.tcl flow/top/route_settings.tcl
-$(TOP)/cts.stamp: $(TOP)/placed.odb FORCE
+$(TOP)/cts.stamp: $(TOP)/placed.odb $(TOP_VIEWS) FORCE
 	$(call stamp,$@,$(TOP)/placed.odb flow/clock_tree.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	@echo "Building the clock trees of ermenek_gw"
@@ -259,11 +268,19 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	  $(PNR_RUN) flow/clock_tree.tcl > $(TOP)/logs/cts.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/cts.log; exit 1; }
 
-$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	$(call stamp,$@,$(TOP)/cts.odb flow/route.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/shift_hold.stamp: $(TOP)/cts.odb FORCE
+	$(call stamp,$@,$(TOP)/cts.odb flow/shift_hold.tcl constraints/ermenek_gw.shift.sdc $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/shift_held.odb: $(TOP)/shift_hold.stamp
+	@echo "Repairing the shift hold of ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/cts.odb FLOW_SDC=constraints/ermenek_gw.shift.sdc FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/shift_hold.tcl > $(TOP)/logs/shift_hold.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/shift_hold.log; exit 1; }
+
+$(TOP)/route.stamp: $(TOP)/shift_held.odb FORCE
+	$(call stamp,$@,$(TOP)/shift_held.odb flow/route.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
 $(TOP)/routed.odb: $(TOP)/route.stamp
 	@echo "Routing ermenek_gw"
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/cts.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_GLOBAL=$(TOP)/global_routed.odb \
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/shift_held.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_GLOBAL=$(TOP)/global_routed.odb \
 	  $(PNR_RUN) flow/route.tcl > $(TOP)/logs/route.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/route.log; exit 1; }
 
@@ -295,7 +312,7 @@ $(SLICE)/final.gds: $(SLICE)/final.def scripts/gds_merge.py
 	  || { tail -20 $(SLICE)/logs/gds.log; exit 1; }
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(VIEWS)/gw_slice.lef scripts/gds_merge.py
 	@echo "Writing the GDS of ermenek_gw"
-	$(GDS_MERGE) --def $< --lef $(LEFS) $(VIEWS)/gw_slice.lef --gds $(CELL_GDS) $(SLICE)/final.gds --out $@ \
+	$(GDS_MERGE) --def $< --lef $(LEFS) $(VIEWS)/gw_slice.lef --gds $(CELL_GDS) --blocks $(SLICE)/final.gds --out $@ \
 	  > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
 slice-gds: $(SLICE)/final.gds
 top-gds: $(TOP)/final.gds

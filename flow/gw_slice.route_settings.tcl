@@ -9,8 +9,11 @@ set cts(max_skew) 25
 set cts(cluster_size) 24
 set cts(cluster_diameter) 40
 set cts(setup_margin) 15
-# Flat timing reads hold inside the slice a few ps worse than the slice alone.
-set cts(hold_margin) 8
+# Hold buffers at the tree are kept few, since they crowd the strips beside the
+# SRAMs; the repair on routed wires adds the rest.
+set cts(hold_margin) 3
+# Shift hold has no repair after routing, so it keeps a margin for the wires
+set cts(shift_hold_margin) 15
 
 # Routing
 set route(repair_passes) 10
@@ -18,9 +21,12 @@ set route(signal_layers) M2-M6
 set route(clock_layers) M4-M6
 set route(bottom_layer) M1
 set route(top_layer) M6
-set route(adjustments) {M2 0.5 M3 0.3 M4-M6 0.2}
+# The strips beside the SRAM columns are the crowded places, so the global
+# router keeps only a small reserve for pin access
+set route(adjustments) {M2 0.35 M3 0.2 M4-M6 0.15}
 set route(congestion_iterations) 50
 set route(setup_margin) 10
+# Flat timing reads hold inside the slice a few ps worse than the slice alone.
 set route(hold_margin) 8
 set route(repair_rounds) 3
 

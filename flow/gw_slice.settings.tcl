@@ -2,13 +2,24 @@
 
 # Floorplan
 set floorplan(utilization) 0.63
+# The clock tree, hold buffers and repairs grow the cell area by this factor
+# from the placed netlist to the routed slice (run r11), so the outline is
+# sized for the routed slice to land at the utilization above.
+set floorplan(growth) 1.115
 # SRAMs stand on a 2.16 um grid, where rows (0.27 um) and the M4 tracks of their pins (0.048 um) meet.
 set floorplan(macro_grid) 2.16
 set floorplan(core_margin) 2.16
 set floorplan(channel_min) 6.0
 set floorplan(macro_halo) 2.0
-# Stacked SRAMs stand at least this far apart
+# Stacked SRAMs stand at least this far apart, on the M4 pitch, so that their
+# pins stay on the tracks that the first one's grid gives
 set floorplan(macro_gap) 0.5
+set floorplan(macro_gap_grid) 0.048
+# The top stands north slices on its 8.64 um step, with a channel of at most
+# 12 um between them, and its west pins need about 8 um of that channel.
+set floorplan(top_step_y) 8.64
+set floorplan(top_channel_min) 8.0
+set floorplan(top_channel_max) 12.0
 set floorplan(sid_master) fakeram_256x64
 set floorplan(table_master) fakeram_256x128
 set floorplan(adjacency_pattern) {*adjacency*}

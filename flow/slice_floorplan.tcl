@@ -112,12 +112,21 @@ proc stack_offsets {names} {
     set master [[[ord::get_db_block] findInst $name] getMaster]
     lappend offsets $y
     set top [expr {$y + [microns [$master getHeight]]}]
-    set y [snap [expr {$top + $floorplan(macro_gap)}] $floorplan(macro_grid)]
+    set y [snap [expr {$top + $floorplan(macro_gap)}] $floorplan(macro_gap_grid)]
   }
   return [list $offsets $top]
 }
 set stack_height [lindex [stack_offsets [concat $sids $adjacency]] 1]
 set rows [expr {int(ceil($stack_height / $row_height))}]
+
+# The top stands the north slices on its step, with a channel between the two
+# slices of a side that must hold the west pins. Add rows where that channel
+# would come out wider than the floorplan allows.
+set die_height [expr {$rows * $row_height + 2 * $margin}]
+set top_y [snap [expr {$die_height + $floorplan(top_channel_min)}] $floorplan(top_step_y)]
+if {$top_y - $die_height > $floorplan(top_channel_max)} {
+  set rows [expr {int(ceil(($top_y - $floorplan(top_channel_max) - 2 * $margin) / $row_height - 1e-9))}]
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -131,7 +140,7 @@ for {set first 0} {$first < [llength $groups]} {incr first $floorplan(groups_per
 
 # Size each channel for the route groups that face it
 puts "Route group logic: [lmap {name area} $group_area {format %.0f $area}] um2"
-set util $floorplan(utilization)
+set util [expr {$floorplan(utilization) / $floorplan(growth)}]
 set halo $floorplan(macro_halo)
 set channels {}
 for {set index 0} {$index < [llength $columns]} {incr index 2} {

@@ -15,6 +15,7 @@ buffer_ports -buffer_cell $place(port_buffer)
 # Place once to find where the flops lie, then stitch the chains
 global_placement -density $place(density)
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] keep_port_buffers.tcl]
 
 # Place again, driven by timing, with the chains in
 global_placement -timing_driven -incremental -density $place(density)

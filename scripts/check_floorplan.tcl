@@ -67,8 +67,10 @@ puts [format "  %.1f%% of %.0f um2 (core %.0f um2, SRAMs %.0f um2)" [expr {100 *
 if {$floorplan(utilization) != $target_utilization} {
   miss "the flow sizes the outline for $floorplan(utilization), not $target_utilization"
 }
-if {$utilization < $target_utilization - $utilization_below || $utilization > $target_utilization + $utilization_above} {
-  miss [format "utilization %.1f%% lies outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * ($target_utilization - $utilization_below)}] [expr {100 * ($target_utilization + $utilization_above)}]]
+# The placement stands below the target by the growth that routing brings
+set placed_target [expr {$target_utilization / $floorplan(growth)}]
+if {$utilization < $placed_target - $utilization_below || $utilization > $placed_target + $utilization_above} {
+  miss [format "utilization %.1f%% lies outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * ($placed_target - $utilization_below)}] [expr {100 * ($placed_target + $utilization_above)}]]
 }
 
 # Keep-outs: no cell within the halo of an SRAM

@@ -40,26 +40,32 @@ slack_step() {
   step "slack_${level}_${mode}" scripts/check_slack.sh "build/$level/timing.$mode.txt" "placement_slack_${level}_${mode}"
 }
 
-# Lock, design and bench at each level
+# Lock, design, bench, mutants and coverage at each level
 step lock signoff lock
-signoff_step slice_function signoff/gw_slice.toml --only lock,design,bench,mutants
-signoff_step top_function signoff/ermenek_gw.toml --only lock,design,bench,mutants
+signoff_step slice_function signoff/gw_slice.toml --only lock,design,bench,mutants,coverage
+signoff_step top_function signoff/ermenek_gw.toml --only lock,design,bench,mutants,coverage
 
-# Flow through placement at each level, with the floorplan checks and the equivalence proofs
+# Slice through placement, with the floorplan checks, its placement slack and early check
 step slice_place make slice-place slice-timing check-floorplan
-step top_place make top-views top-place top-timing check-floorplan-top
-step slice_equiv make slice-equiv
-step top_equiv make top-equiv
-
-# Placement slack against 5% of the period
-for mode in func mbist; do
-  slack_step gw_slice $mode
-  slack_step ermenek_gw $mode
-done
-
-# Constraints and taps of each placed level
+slack_step gw_slice func
+slack_step gw_slice mbist
 signoff_step slice_early signoff/gw_slice.toml --early build/gw_slice/placed.def
+
+# Slice through detailed routing and repair; the layout checks fail on an unconstrained
+# endpoint, an unmatched constraint, an illegal macro, an open supply, an unrouted net,
+# a router marker or negative slack that signoff/pending does not list
+step slice_route make slice-finish slice-gds
+signoff_step slice_layout signoff/gw_slice.toml --only placement,macros,grid,routing,sdc,constrained,slack
+step slice_equiv make slice-equiv
+
+# Top through placement on the routed slice's views, then through routing
+step top_place make top-views top-place top-timing check-floorplan-top
+slack_step ermenek_gw func
+slack_step ermenek_gw mbist
 signoff_step top_early signoff/ermenek_gw.toml --early build/ermenek_gw/placed.def
+step top_route make top-finish top-gds
+signoff_step top_layout signoff/ermenek_gw.toml --only placement,macros,grid,routing,sdc,constrained,slack
+step top_equiv make top-equiv
 
 if [ $failed -gt 0 ]; then
   echo "CI failed steps: ${failures[*]}"

@@ -12,6 +12,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file, for the layer map")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and blocks")
+parser.add_argument("--blocks", nargs="*", default=[], help="layouts of hardened blocks, merged by cell name")
 parser.add_argument("--empty", default="", help="pattern of cells that have no layout, such as SRAM models")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -47,6 +48,14 @@ layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.top_cell()
 print(f"gds merge: read {args.def_file}, top cell {top.name}")
+
+# Fill the abstracts of hardened blocks with their layouts
+for block in args.blocks:
+    before = layout.cells()
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    layout.read(block, merge)
+    print(f"gds merge: merged {block}, {layout.cells() - before} new cells")
 
 # Every instantiated cell needs a layout, apart from the listed models
 empty = [cell.name for cell in layout.each_cell()

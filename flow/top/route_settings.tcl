@@ -10,6 +10,8 @@ set cts(cluster_size) 24
 set cts(cluster_diameter) 40
 set cts(setup_margin) 15
 set cts(hold_margin) 8
+# Shift hold has no repair after routing, so it keeps a margin for the wires
+set cts(shift_hold_margin) 15
 
 # Routing, below the grid's M8 and M9
 set route(repair_passes) 10

@@ -82,6 +82,7 @@ set scan(port_buffer) BUFx2_ASAP7_75t_R
 
 # Placement
 set place(density) 0.55
+set place(port_buffer) BUFx3_ASAP7_75t_R
 # The setup repair aims 20 ps past zero, to leave room for the clock tree and the routes.
 set place(setup_margin) 20
 set place(repair_passes) 10
