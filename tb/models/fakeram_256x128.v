@@ -25,6 +25,10 @@ module fakeram_256x128 (
   integer         start;
   integer         offset;
   reg             same;
+  reg [31:0]      slice_mask;
+  reg [8*9-1:0]   slice_text;
+  reg             in_slice;
+  integer         slice;
 
   // Find out whether +sram_stuck names this instance
   initial begin
@@ -50,6 +54,22 @@ module fakeram_256x128 (
         if (same) begin
           stuck = 1'b1;
         end
+      end
+
+      // Keep the fault to the slices that +stuck_slices names. The slice is
+      // found by its own instance name, since a netlist renames the levels
+      // below it.
+      if (stuck && $value$plusargs("stuck_slices=%d", slice_mask)) begin
+        in_slice = 1'b0;
+        for (slice = 0; slice < 4; slice = slice + 1) begin
+          $sformat(slice_text, "u_slice%0d.", slice);
+          for (start = 0; start + 9 <= name_length; start = start + 1) begin
+            if (slice_mask[slice] && instance_name[8*start +: 72] == slice_text[71:0]) begin
+              in_slice = 1'b1;
+            end
+          end
+        end
+        stuck = in_slice;
       end
     end
   end
