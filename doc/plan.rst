@@ -198,11 +198,17 @@ edge: headers in the southern third, rewrites in the northern third, and
 ``core_clk`` at the middle of the edge.
 
 The synthesized cells (5,590 um2), the growth of the scan flops (10,000 x
-0.073 um2) and a buffer at each of the 1,368 ports come to 6,439 um2. At 63%
-utilization (cell area over core area less SRAM area) that needs 10,220 um2
-of core outside the SRAMs, which take 15,449 um2. Column B (two SID ways of
-42 um and two adjacency halves of 84 um) sets the core height at 934 rows,
-252.18 um, so the core is 101.9 um wide and the die 106.2 by 256.5 um.
+0.073 um2) and a buffer at each of the 1,368 ports come to 6,439 um2. The
+clock tree, the hold buffers and the repairs after routing grow that area by
+11.5% (run r11 in runs/06_first_routing.rst), so the outline is sized for
+the routed slice to reach 63% utilization (cell area over core area less
+SRAM area): the placement starts at 56.5%, which needs 11,390 um2 of core
+outside the SRAMs, which take 15,449 um2. Column B (two SID ways of 42 um
+and two adjacency halves of 84 um, each at least 0.5 um above the one below
+it) sets the core height at 940 rows, 253.8 um, so the core is 105.8 um wide
+and the die 110.16 by 258.12 um. Sized for 63% at placement, the routed
+slice reached 70% and lost 125 ps of setup slack to detours around its full
+strips; sized as above it routes at 65.4% and meets setup.
 
 .. list-table::
    :header-rows: 1
@@ -228,17 +234,19 @@ of core outside the SRAMs, which take 15,449 um2. Column B (two SID ways of
      - route groups 6 and 7
      - the east channel
 
-The four 16.72 um columns take 66.88 um of the width. Channel C-D is 9.72 um,
-sized for six groups' collars, hashes and compares (about 129 um2 each with
-scan) at 63% over 252 um plus two 2 um halos. The east channel is 6.05 um,
-because the two groups of column E also use the free rows above and below
-it. The strip along the west edge takes the remaining 19.17 um. The core
-margin and the macro grid are 2.16 um, where the 0.27 um row pitch meets the
-0.048 um pitch of the macros' M4 pins. These channels are narrower than the
-plan's 20 um, because the slice is half the planned size. Routing has not
-shown yet whether they are wide enough.
+The four 16.72 um columns take 66.88 um of the width. Channel C-D is
+10.31 um, sized for six groups' collars, hashes and compares (about 129 um2
+each with scan) over 254 um plus two 2 um halos. The east channel is
+6.10 um, because the two groups of column E also use the free rows above and
+below it. The strip along the west edge takes the remaining 22.46 um. The
+core margin and the macro grid are 2.16 um, where the 0.27 um row pitch
+meets the 0.048 um pitch of the macros' M4 pins. Stacked SRAMs stand at
+least 0.5 um apart on the M4 pitch, because the router cannot reach a pin
+right beside the next macro's obstruction. The slice's height also sets the
+top's channel between two slices (see the top floorplan), so the slice adds
+rows only where that channel would come out wider than 12 um.
 
-Each third of the west edge is 85.5 um, 1,781 M4 tracks or 890 places at a
+Each third of the west edge is 86.0 um, 1,792 M4 tracks or 896 places at a
 two-track spacing. The southern third holds 515 pins (58% of its places), the
 northern third 719 (81%) and the middle third 134 (15%).
 
@@ -298,16 +306,16 @@ placed R0 and the west slices MY, so the pins of every slice face the spine.
    * - channel between north and south slices
      - widest gap of at most 12 um on the 8.64 um step of the rows and the
        M2, M4 and M6 tracks
-     - 11.34 um
+     - 9.72 um
    * - die height
      - two slices and the channel
-     - 524.34 um
+     - 525.96 um
    * - spine
      - at least 190 um, and wide enough for a die 1.2 times as high as wide
-     - 224.6 um
+     - 219.46 um
    * - die width
      - two slices and the spine
-     - 437.08 um
+     - 439.78 um
 
 .. list-table::
    :header-rows: 1
@@ -347,18 +355,18 @@ edge, so no two buses cross. From west to east the south edge carries
    * - south
      - 2,660 (headers 4 x 515, ``pass_in`` 600)
      - M3, M5, M7
-     - 6,757
-     - 39%
+     - 6,492
+     - 41%
    * - north
      - 3,476 (rewrites 4 x 719, ``pass_out`` 600)
      - M3, M5, M7
-     - 6,757
-     - 51%
+     - 6,492
+     - 54%
    * - west
      - 208 (AHB-Lite 81, test 124, clocks and reset 3)
      - M4, M6
-     - 356 at one track, in the west channel
-     - 58%
+     - 304 at one track, in the west channel
+     - 68%
 
 The port registers sit in placement regions at their end of the spine,
 sized for their cells at a density of 0.35, together with the buffers and
@@ -381,6 +389,6 @@ VSS in a checkerboard, so the nearest pads of one rail are 42.4 um apart;
 17 rows and 15 columns are centred on the die. Each pad feeds the M9 straps
 of its net that it covers. Static IR drop is shared as 1.0% in the slice and
 2.0% at the top. An estimate at placement, with each slice taken as 120 mW,
-gave 1.2% on VDD and 1.07% on VSS at the top; the slice's drop is not
-measured yet. Each ``fakeram_256x128`` counts 3 mW and each
+gave 1.2% on VDD and 1.07% on VSS at the top. The slice's first whole
+sign-off read 0.72% (run r11). Each ``fakeram_256x128`` counts 3 mW and each
 ``fakeram_256x64`` 2 mW.
