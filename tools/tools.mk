@@ -5,7 +5,7 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
-THREADS := 4
+THREADS := 8
 
 # Synthesis runs one script for every level, steered by the SYNTH_ variables
 SYNTH_SCRIPT := tools/synth.tcl
