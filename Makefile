@@ -10,7 +10,7 @@ TOP := $(BUILD)/ermenek_gw
 VIEWS := $(SLICE)/views
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-finish slice-gds top-gds \
-  check-floorplan check-floorplan-top pictures signoff ci clean FORCE
+  check-floorplan check-floorplan-top pictures handoff signoff ci clean FORCE
 all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
 slice-synth: $(SLICE)/synth.v
@@ -328,6 +328,19 @@ pictures: $(SLICE)/placed.def $(TOP)/placed.def
 	  $(PICTURE_TOOL) scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1
 	convert $(BUILD)/gw_slice.png -resize 25% doc/images/gw_slice_placed.png
 	convert $(BUILD)/ermenek_gw.png -resize 25% doc/images/ermenek_gw_placed.png
+
+# Hand-off views of both levels: GDS, the slice abstract and timing views,
+# netlists, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+handoff: slice-gds top-gds top-views slice-equiv top-equiv
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/gw_slice $(HANDOFF)/ermenek_gw
+	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.def $(HANDOFF)/gw_slice/
+	cp $(VIEWS)/gw_slice.lef $(VIEWS)/gw_slice_slow.lib $(VIEWS)/gw_slice_fast.lib $(VIEWS)/gw_slice_typical.lib $(HANDOFF)/gw_slice/
+	cp constraints/gw_slice.*.sdc $(HANDOFF)/gw_slice/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.def $(HANDOFF)/ermenek_gw/
+	cp constraints/ermenek_gw.*.sdc $(HANDOFF)/ermenek_gw/
+	@echo "Hand-off views are in $(HANDOFF)"
 
 # Both levels to GDS, the whole sign-off of each, and the project's own checks
 signoff: slice-gds top-gds top-views

@@ -19,7 +19,10 @@ set cts(shift_hold_margin) 15
 set route(repair_passes) 10
 set route(signal_layers) M2-M6
 set route(clock_layers) M4-M6
-set route(bottom_layer) M1
+# Signals route from M2 up, as in the kit's stock blocks. With M1 open to the
+# router, the deck found two V0 cuts whose M1 was wider than the cut
+# (V0.M1.AUX.3), which stock blocks never show.
+set route(bottom_layer) M2
 set route(top_layer) M6
 # The strips beside the SRAM columns are the crowded places, so the global
 # router keeps only a small reserve for pin access
@@ -29,6 +32,9 @@ set route(setup_margin) 10
 # Flat timing reads hold inside the slice a few ps worse than the slice alone.
 set route(hold_margin) 8
 set route(repair_rounds) 3
+# Sign-off read 490 ps on a long net that the repair on routed wires took to
+# be within the library's 320 ps, so the repairs aim lower
+set route(max_slew) 250
 
 # Finish, with fill of each threshold voltage, since rows keep their implant
 set finish(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -12,6 +12,7 @@ set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
 # Repair setup, hold and limits on extracted wires, and route the changes
+set_max_transition $route(max_slew) [current_design]
 source $::env(FLOW_REPAIR_HOOK)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -2,12 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow that decided something, at the commit
-named. Slack is setup slack at SS with 5% OCV and the uncertainties, from
-placement parasitics with ideal clocks, the same in func and mbist unless
-noted; hold is at SS with ideal clocks. No run has reached routing yet, so
-overflow and router DRC counts are not measured. Area is standard-cell area
-without taps; figures that rest on the SRAMs' typical-only views are
-estimates.
+named. Slack is setup slack at SS with 5% OCV and the uncertainties, in func
+(mbist is the same unless noted). Up to r6 it comes from placement
+parasitics with ideal clocks, and hold is at SS with ideal clocks. From r7
+on, slack is the flow's own after the repair on extracted wires, with
+propagated clocks, and hold is the worst of SS and FF. DRC is the router's
+marker count. Area is standard-cell area without taps; figures that rest on
+the SRAMs' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,36 @@ estimates.
      - not run
      - 52,004
      - 03_placement_timing
+   * - r8
+     - a70d750
+     - slice, 104.27 x 261.36 um
+     - routed and repaired
+     - -70.5
+     - -7,714
+     - +5.7
+     - 0
+     - 0
+     - 45,421
+     - 06_first_routing
+   * - r11
+     - abf07e5
+     - slice, 105.57 x 258.12 um
+     - routed and repaired
+     - -123.1
+     - -7,645
+     - -8.5
+     - 0
+     - 0
+     - not read
+     - 06_first_routing
+   * - r12
+     - 9c3c55a
+     - slice, 110.16 x 258.12 um
+     - routed and repaired
+     - +10.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - not read
+     - 06_first_routing

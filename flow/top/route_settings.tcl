@@ -9,19 +9,31 @@ set cts(max_skew) 25
 set cts(cluster_size) 24
 set cts(cluster_diameter) 40
 set cts(setup_margin) 15
+# In shift the bus domain's tree (about 130 ps) meets the core tree (about
+# 450 ps at SS, 310 at FF); nine buffers take up most of the difference.
+set cts(scan_delay_pattern) *bus_clock_mux?u_mux
+set cts(scan_delay_pin) B1
+set cts(scan_delay_cell) BUFx4_ASAP7_75t_R
+set cts(scan_delay_stages) 9
 set cts(hold_margin) 8
 # Shift hold has no repair after routing, so it keeps a margin for the wires
 set cts(shift_hold_margin) 15
 
 # Routing, below the grid's M8 and M9
 set route(repair_passes) 10
-set route(bottom_layer) M1
+# Signals route from M2 up, as in the kit's stock blocks. With M1 open to the
+# router, the deck found two V0 cuts whose M1 was wider than the cut
+# (V0.M1.AUX.3), which stock blocks never show.
+set route(bottom_layer) M2
 set route(top_layer) M7
 set route(adjustments) {M2 0.5 M3 0.3 M4-M7 0.2}
 set route(congestion_iterations) 50
 set route(setup_margin) 10
 set route(hold_margin) 8
 set route(repair_rounds) 3
+# Sign-off read 490 ps on a long net that the repair on routed wires took to
+# be within the library's 320 ps, so the repairs aim lower
+set route(max_slew) 250
 
 # Finish, with fill of each threshold voltage, since rows keep their implant
 set finish(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
