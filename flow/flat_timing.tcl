@@ -21,7 +21,11 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier ermenek_gw
 
-# Read the mode's constraints, and stop on an error
+# Read the mode's constraints, and stop on an error. Behind a built tree the
+# port delays count from the mean arrival at the registers.
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 puts "Reading constraints $::env(FLAT_SDC)"
 if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
   puts "Constraint error: $message"
