@@ -57,6 +57,24 @@ for block in args.blocks:
     layout.read(block, merge)
     print(f"gds merge: merged {block}, {layout.cells() - before} new cells")
 
+# The DEF reader placed the blocks while their cells were still empty, so a
+# mirrored block stands off by its width. Move each block so that its lower
+# left corner is at its DEF location, as the DEF defines it.
+block_names = set()
+for block in args.blocks:
+    probe = db.Layout()
+    probe.read(block)
+    block_names.add(probe.top_cell().name)
+for instance in list(top.each_inst()):
+    if instance.cell.name not in block_names:
+        continue
+    placed = instance.trans.disp
+    box = instance.bbox()
+    shift = db.Vector(placed.x - box.left, placed.y - box.bottom)
+    if shift.x or shift.y:
+        instance.transform(db.Trans(shift))
+    print(f"gds merge: {instance.cell.name} at {placed.x * layout.dbu:.3f} {placed.y * layout.dbu:.3f} um, moved by {shift.x * layout.dbu:.3f} {shift.y * layout.dbu:.3f} um")
+
 # Every instantiated cell needs a layout, apart from the listed models
 empty = [cell.name for cell in layout.each_cell()
          if cell.cell_index() != top.cell_index() and (cell.is_empty() or cell.is_ghost_cell())]
