@@ -101,3 +101,8 @@ built = "build/ermenek_gw/power_sources.toml"
 module = "gw_mbist_ctrl"
 text = ["default: begin"]
 reason = "state is a three-bit register that resets to IDLE and is assigned only the five named codes, so no input leads to the other three codes that the default arm recovers from"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[0] tells SEQ from NONSEQ, and the target answers both alike, so only htrans[1] (a transfer or not) is read"
