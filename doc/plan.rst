@@ -392,3 +392,31 @@ of its net that it covers. Static IR drop is shared as 1.0% in the slice and
 gave 1.2% on VDD and 1.07% on VSS at the top. The slice's first whole
 sign-off read 0.72% (run r11). Each ``fakeram_256x128`` counts 3 mW and each
 ``fakeram_256x64`` 2 mW.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ef01f40, after the first routed runs of both
+levels: the slice met timing once its outline was sized for routing, and
+the top's misses lay in its tree and constraints, not in its logic. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, given in its commit and in a record under runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width
+     - Die height
+     - Die area
+     - Utilization target
+   * - ``gw_slice``
+     - 110.16 um
+     - 258.12 um
+     - 28,434 um2
+     - 63% of the core outside the SRAMs after routing
+   * - ``ermenek_gw``
+     - 439.78 um
+     - 525.96 um
+     - 231,305 um2
+     - four slices and the spine
