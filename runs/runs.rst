@@ -156,3 +156,36 @@ the SRAMs' typical-only views are estimates.
      - 0
      - not read
      - 06_first_routing
+   * - r14
+     - 197af70
+     - slice, 110.16 x 258.12 um
+     - routed and repaired
+     - +10.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 48,213
+     - 08_signoff
+   * - t2
+     - 9c3c55a
+     - top, 439.78 x 525.96 um
+     - routed and repaired
+     - -149.5 (extracted, bus to core)
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - 08_signoff
+   * - t4
+     - 197af70
+     - top, 439.78 x 525.96 um
+     - routed and repaired
+     - +11.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 81,972
+     - 08_signoff

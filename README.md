@@ -10,53 +10,73 @@ copies of the hardened slice `gw_slice` beside a spine that holds the port
 registers, the 600-bit pass-through bus, the AHB-Lite target for table
 writes and MBIST results, and the MBIST controller.
 
-![Placed top level: four slices beside the spine](doc/images/ermenek_gw_placed.png)
+![Routed top level: four slices beside the spine](doc/images/ermenek_gw_routed.png)
 
-The design is not signed off. Both levels are placed at full size; no level
-has a clock tree, routing or GDS yet.
+The design is not signed off. Both levels are routed to GDS at full size
+and have had a whole sign-off run; the misses are listed below and in
+signoff/pending. The RTL is frozen at commit ef01f40 (doc/plan.rst, section
+RTL freeze).
 
 ## Targets and results
 
-Figures come from commit 9037b54 unless the run named says otherwise
-(runs/runs.rst). Placement slack uses ideal clocks, and every figure that
+Layout figures come from the flow at commit 197af70, with the top's GDS
+streamed as at e3fda35 (runs r14 of the slice and t4 of the top in
+runs/runs.rst) unless the row says otherwise. Every figure that
 rests on the SRAMs' typical-only views is an estimate.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Header to rewrite | at most 17 cycles | 15 | testbench `workload` | met |
-| Packet interval per pipe | 3 cycles | 3.0 | testbench `workload` | met |
-| MBIST run | under 50,000 cycles | 5,159 to 5,162 by the hclk phase | testbench `mbist` | met |
-| Setup at placement, slice, func and mbist | -37 ps or better | +38.7 ps | r6 | met |
-| Setup at placement, top, func and mbist | -37 ps or better | +48.4 ps | r6 | met |
-| Slice utilization | 63% | 63.0% at the floorplan, 66.7% after placement repair | r6 | met at the floorplan |
-| SLVT share | at most 28% of cells | slice 7.3%, top 8.2% | r6 | met |
-| Scan chains | at most 1,500 flops | slice 838, spine 1,149 | r6 | met |
-| Chip cells as placed | about 310,000 | 221,356 (G = 8) | r6 | below; G kept at 8 by the plan's rule (runs/02_sizing.rst) |
-| Core clock, SS, after routing | 740.7 ps | not routed | | open |
-| Hold at FF | 0 ps | not routed | | open |
-| Static IR drop | slice 1.0%, top 2.0% | not measured | | open |
-| Sign-off at both levels | SIGNOFF PASS | not run whole | | open |
+| Header to rewrite | at most 17 cycles | 15 | sign-off bench, `workload` | met |
+| Packet interval per pipe | 3 cycles | 3.0 | sign-off bench, `workload` | met |
+| MBIST run | under 50,000 cycles | 5,162 | sign-off bench, `mbist` | met |
+| Slice setup, SS, all modes | 0 ps | +13.7 ps | sign-off, slice r14 | met |
+| Slice hold, SS and FF, all modes | 0 ps | +7.0 ps | sign-off, slice r14 | met |
+| Top setup, SS | 0 ps | +11.4 ps (func and mbist; shift +5.1 ns) | sign-off, top t4 | met |
+| Top hold, SS and FF | 0 ps | +10.0 ps (FF) | sign-off, top t4 | met |
+| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps | setup +11.3 ps, hold +1.1 ps at worst | `make own-checks`, flat timing | met |
+| Slice utilization | 63% | 65.2% after routing (placement at 56.5%) | `make own-checks` | met within the check's 62 to 69% |
+| SLVT share | at most 28% of cells | slice 8.7%, top 10.2% | `make own-checks` | met |
+| Static IR drop, slice + top, per rail | 3% | slice 0.58%, top 1.60% VDD, 1.26% VSS | sign-off ir | met (sum 2.18%) |
+| Scan chains | at most 1,500 flops | slice 838, spine 1,149 | `make own-checks`, scan-sim | met |
+| Slew at slow corner | 320 ps | slice: 9 pins of one net at 332 ps | sign-off electrical | missed (signoff/pending) |
+| Chip cells as placed | about 310,000 | 274,824 standard cells (top 81,972, each slice 48,213) and 48 SRAMs (G = 8) | sign-off placement | below; G kept at 8 (runs/02_sizing.rst) |
+| Sign-off at both levels | SIGNOFF PASS | slice FAIL (electrical); top run still going at this commit, every check it reached passing | whole runs | open |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-- The specification (doc/plan.rst, doc/interface.rst) and the review table
-  (doc/design_review.rst).
-- Full RTL of both levels, the reference model and the self-checking
-  testbench (doc/testbench.rst).
-- Constraints of both levels in the three modes, synthesis, and floorplan and
-  placement of both levels, with scan flops swapped and chains stitched.
-- Sign-off's early check passes at both levels on the placed DEF, the
-  placed netlists of both levels are proved equal to the RTL, and the
-  testbench passes sign-off's mutant check at both levels.
+- The specification (doc/plan.rst, doc/interface.rst), the review table
+  (doc/design_review.rst), full RTL of both levels, the reference model and
+  the self-checking testbench, with 100% line and branch coverage at both
+  levels and the mutant check passing.
+- Constraints of both levels in the three modes, and the flow of both levels
+  from synthesis through scan, floorplan, placement, clock trees, routing,
+  the repair on routed wires, fill, extraction and GDS.
+- The slice's whole sign-off passes every check but electrical (one net
+  12 ps over the slew limit). Flat timing across both levels passes in all
+  three modes at SS and FF. The scan shift simulation flushes all 60
+  chains, and the four-state reset simulation finds no unknown control
+  output, at both levels.
 
 Open:
 
-- Clock trees, routing, GDS, the slice's routed views, the IR drop and a
-  whole sign-off run at each level.
-- Coverage, the scan shift simulation, the four-state reset simulation and
-  the flat timing run are not written yet.
+- The slice's sign-off fails electrical on one net (9 pins at 331 to 333 ps
+  of slew against 320 ps), which the repair on routed wires does not see;
+  it stands in signoff/pending, with the tries that did not clear it in
+  runs/08_signoff.rst. Until the slice passes, the top's check of levels
+  cannot pass, so neither level is signed off.
+- The top's placement slack is -60.8 ps against the CI's -37 ps bar since
+  its ports got buffers (listed in signoff/pending); the routed top meets
+  setup and hold.
+- The top carries about 25,000 hold buffers: every input port's register
+  sits near the mean clock arrival that the port delays count from, in
+  func and again in shift. Clocking the input port registers early would
+  remove most of them; this is not tried.
+- The slice port budgets of the plan were set before routing and are not
+  re-derived from the routed top; flat timing across both levels passes.
+- The SRAMs have typical-only timing views and an abstract without layout,
+  so their timing is an estimate and their cells are empty in the GDS.
 
 ## Building and testing
 
@@ -67,8 +87,11 @@ folder elsewhere; everything in it is rebuilt from the committed files.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at each level, the flow through placement, the floorplan checks, the equivalence proofs, placement slack and the early sign-off check |
-| `make all` | synthesis, floorplan, placement, timing reports, slice views, floorplan checks and equivalence proofs of both levels |
+| `make ci` | the test command: lock, design, bench, mutants and coverage at each level, both levels through detailed routing with sign-off's layout and timing checks, the floorplan checks, the equivalence proofs of the routed netlists, placement slack and the early sign-off check |
+| `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own checks (`own-checks`, `scan-sim`, `reset-sim`) |
+| `make own-checks` | utilization, SLVT share, the sum of both levels' IR drop, scan chains and flat timing; `make own-checks-broken` shows each one failing on a bad input |
+| `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations; their `-broken` targets fail on purpose |
+| `make handoff` | the hand-off views in build/handoff: GDS, the slice abstract and Liberty for each corner, netlists, SPEF and SDC |
 | `make pictures` | the layout pictures in doc/images |
 
 The continuous-integration entry point is `.ci/run`, which calls `make ci`.
