@@ -9,7 +9,7 @@ SLICE := $(BUILD)/gw_slice
 TOP := $(BUILD)/ermenek_gw
 VIEWS := $(SLICE)/views
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-finish slice-gds top-gds \
+.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-eco slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-eco top-finish slice-gds top-gds \
   check-floorplan check-floorplan-top pictures handoff signoff ci clean FORCE
 all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
@@ -20,6 +20,7 @@ slice-timing: $(SLICE)/timing.func.txt $(SLICE)/timing.mbist.txt
 slice-cts: $(SLICE)/cts.odb
 slice-route: $(SLICE)/routed.odb
 slice-repair: $(SLICE)/repaired.odb
+slice-eco: $(SLICE)/eco.odb
 slice-finish: $(SLICE)/final.odb
 top-synth: $(TOP)/synth.v
 check-floorplan: $(SLICE)/floorplan.checked
@@ -30,6 +31,7 @@ top-timing: $(TOP)/timing.func.txt $(TOP)/timing.mbist.txt
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/routed.odb
 top-repair: $(TOP)/repaired.odb
+top-eco: $(TOP)/eco.odb
 top-finish: $(TOP)/final.odb
 check-floorplan-top: $(TOP)/floorplan.checked
 
@@ -162,12 +164,22 @@ $(SLICE)/repaired.odb: $(SLICE)/repair.stamp
 	  $(PNR_RUN) flow/route_repair.tcl > $(SLICE)/logs/repair.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/repair.log; exit 1; }
 
+SLICE_ECO := flow/eco_slew.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+$(SLICE)/eco.stamp: $(SLICE)/repaired.odb FORCE
+	$(call stamp,$@,$(SLICE)/repaired.odb $(SLICE_ECO) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
+$(SLICE)/eco.odb: $(SLICE)/eco.stamp
+	@echo "Slew ECO on gw_slice"
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/repaired.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/eco_slew.tcl > $(SLICE)/logs/eco.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/eco.log; exit 1; }
+	@grep "^eco: .* swapped" $(SLICE)/logs/eco.log
+
 SLICE_FINISH := flow/finish.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
-$(SLICE)/finish.stamp: $(SLICE)/repaired.odb FORCE
-	$(call stamp,$@,$(SLICE)/repaired.odb $(SLICE_FINISH) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
+$(SLICE)/finish.stamp: $(SLICE)/eco.odb FORCE
+	$(call stamp,$@,$(SLICE)/eco.odb $(SLICE_FINISH) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
 $(SLICE)/final.odb: $(SLICE)/finish.stamp
 	@echo "Filling and extracting gw_slice"
-	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/repaired.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(SLICE)/final.def \
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/eco.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(SLICE)/final.def \
 	  FLOW_SPEF=$(SLICE)/final.spef \
 	  $(PNR_RUN) flow/finish.tcl > $(SLICE)/logs/finish.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/finish.log; exit 1; }
@@ -292,11 +304,20 @@ $(TOP)/repaired.odb: $(TOP)/repair.stamp
 	  $(PNR_RUN) flow/route_repair.tcl > $(TOP)/logs/repair.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/repair.log; exit 1; }
 
-$(TOP)/finish.stamp: $(TOP)/repaired.odb FORCE
-	$(call stamp,$@,$(TOP)/repaired.odb flow/finish.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+$(TOP)/eco.stamp: $(TOP)/repaired.odb FORCE
+	$(call stamp,$@,$(TOP)/repaired.odb flow/eco_slew.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	@echo "Slew ECO on ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/repaired.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/eco_slew.tcl > $(TOP)/logs/eco.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/eco.log; exit 1; }
+	@grep "^eco: .* swapped" $(TOP)/logs/eco.log
+
+$(TOP)/finish.stamp: $(TOP)/eco.odb FORCE
+	$(call stamp,$@,$(TOP)/eco.odb flow/finish.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
 $(TOP)/final.odb: $(TOP)/finish.stamp
 	@echo "Filling and extracting ermenek_gw"
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/repaired.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(TOP)/final.def \
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/eco.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(TOP)/final.def \
 	  FLOW_SPEF=$(TOP)/final.spef \
 	  $(PNR_RUN) flow/finish.tcl > $(TOP)/logs/finish.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/finish.log; exit 1; }

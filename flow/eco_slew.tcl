@@ -1,0 +1,127 @@
+# Slew ECO on a repaired level, before fill
+#
+# The repairs time each net under the mode's constants, so a net that case
+# analysis holds constant (the scan enable's tree in func and mbist) has no
+# slew there and keeps what placement gave it. Sign-off's electrical check
+# judges every net whatever the mode. This stage times the level with its
+# input ports free, and moves the driver of each net whose slew is over
+# route(max_slew) to the next faster threshold voltage. The flavours share one
+# footprint and pin layout, so no cell moves and no wire changes.
+#
+# Prints "eco: N drivers swapped, M pins over" and fails on a line of the slew
+# report that it can't read.
+
+source $::env(FLOW_SETTINGS)
+source $::env(FLOW_ROUTE_SETTINGS)
+source [file join [file dirname [info script]] read_corners.tcl]
+read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Time on extracted wires
+set spef [file rootname $::env(FLOW_OUTPUT)].spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# Free every input port of its case analysis
+foreach port [all_inputs] {
+  unset_case_analysis $port
+}
+set_max_transition $route(max_slew) [current_design]
+
+# Pins over the slew target, from the violator report
+proc slew_violators {} {
+  set pins {}
+  set file [file rootname $::env(FLOW_OUTPUT)].slew.rpt
+  report_check_types -max_slew -violators -no_line_splits -digits 4 > $file
+  set channel [open $file]
+  set report [read $channel]
+  close $channel
+  foreach line [split $report \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+      continue
+    }
+    error "eco: unread line of the slew report: $line"
+  }
+  return [lsort -unique $pins]
+}
+
+# The driving instance of the net on a pin or port, or "" for an input port
+proc net_driver {block pin} {
+  set iterm [$block findITerm $pin]
+  if {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+  } else {
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      error "eco: no pin or port $pin in the database"
+    }
+    set net [$bterm getNet]
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [[$other getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Faster flavours in order
+set faster {_R _L _L _SL}
+set swapped 0
+set stuck {}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach pin [slew_violators] {
+    set driver [net_driver $block $pin]
+    if {$driver ne ""} {
+      dict set drivers $driver 1
+    }
+  }
+  set changed 0
+  foreach driver [dict keys $drivers] {
+    set inst [$block findInst $driver]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t)(_R|_L)$} $master -> stem flavour]} {
+      dict set stuck $driver $master
+      continue
+    }
+    set target $stem[dict get $faster $flavour]
+    # A kept port buffer stays, in its faster flavour
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    $inst setDoNotTouch $kept
+    if {[[$inst getMaster] getName] ne $target} {
+      error "eco: $driver stayed $master"
+    }
+    puts "eco: round $round: $driver $master -> $target"
+    incr changed
+  }
+  incr swapped $changed
+  if {$changed == 0} {
+    break
+  }
+}
+
+set left [slew_violators]
+foreach {driver master} $stuck {
+  puts "eco: $driver ($master) has no faster flavour"
+}
+puts "eco: $swapped drivers swapped, [llength $left] pins over $route(max_slew) ps"
+foreach pin [lrange $left 0 19] {
+  puts "eco: over: $pin"
+}
+
+check_placement
+write_db $::env(FLOW_OUTPUT)
