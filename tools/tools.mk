@@ -21,3 +21,6 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null; $(PNR) -version 2>/dev/
 
 # The router's own repair of a routed database, which the repair stage sources
 FLOW_REPAIR_HOOK := tools/hooks/repair_routed.tcl
+
+# The same repair for hold alone, which the top's shift repair sources
+FLOW_HOLD_REPAIR_HOOK := tools/hooks/repair_routed_hold.tcl
