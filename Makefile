@@ -304,11 +304,22 @@ $(TOP)/repaired.odb: $(TOP)/repair.stamp
 	  $(PNR_RUN) flow/route_repair.tcl > $(TOP)/logs/repair.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/repair.log; exit 1; }
 
-$(TOP)/eco.stamp: $(TOP)/repaired.odb FORCE
-	$(call stamp,$@,$(TOP)/repaired.odb flow/eco_slew.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+# The same repair in shift, for hold alone. At placement the top's shift hold
+# got a margin for routing (cts(shift_hold_margin)); one scan input of the bus
+# clock's chain still came out 9.4 ps short in flat timing (runs/09_eco.rst).
+$(TOP)/shift_repair.stamp: $(TOP)/repaired.odb FORCE
+	$(call stamp,$@,$(TOP)/repaired.odb flow/route_repair.tcl $(FLOW_HOLD_REPAIR_HOOK) constraints/ermenek_gw.shift.sdc $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/shift_repaired.odb: $(TOP)/shift_repair.stamp
+	@echo "Repairing the shift timing of the routed ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_REPAIR_HOOK=$(FLOW_HOLD_REPAIR_HOOK) FLOW_INPUT=$(TOP)/repaired.odb FLOW_SDC=constraints/ermenek_gw.shift.sdc FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/route_repair.tcl > $(TOP)/logs/shift_repair.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/shift_repair.log; exit 1; }
+
+$(TOP)/eco.stamp: $(TOP)/shift_repaired.odb FORCE
+	$(call stamp,$@,$(TOP)/shift_repaired.odb flow/eco_slew.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	@echo "Slew ECO on ermenek_gw"
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/repaired.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/shift_repaired.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
 	  $(PNR_RUN) flow/eco_slew.tcl > $(TOP)/logs/eco.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/eco.log; exit 1; }
 	@grep "^eco: .* swapped" $(TOP)/logs/eco.log
