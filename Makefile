@@ -349,17 +349,18 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(VIEWS)/gw_slice.lef scri
 slice-gds: $(SLICE)/final.gds
 top-gds: $(TOP)/final.gds
 
-# Layout pictures of the routed levels, for the README
+# Layout pictures of the routed levels, for the README. The top is drawn
+# wider before it is scaled down, since rows under about two pixels are not drawn.
 PICTURE_TOOL := openroad -no_splash -exit
 PICTURE_ENV = PICTURE_LEFS="$(LEFS) $(VIEWS)/gw_slice.lef" QT_QPA_PLATFORM=offscreen
 pictures: $(SLICE)/final.def $(TOP)/final.def
 	@mkdir -p doc/images
 	$(PICTURE_ENV) PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$(abspath $(BUILD))/gw_slice.png PICTURE_WIDTH=1600 \
 	  $(PICTURE_TOOL) scripts/layout_picture.tcl > $(SLICE)/logs/picture.log 2>&1
-	$(PICTURE_ENV) PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(abspath $(BUILD))/ermenek_gw.png PICTURE_WIDTH=1600 \
+	$(PICTURE_ENV) PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(abspath $(BUILD))/ermenek_gw.png PICTURE_WIDTH=4800 \
 	  $(PICTURE_TOOL) scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1
-	convert $(BUILD)/gw_slice.png -resize 25% doc/images/gw_slice_routed.png
-	convert $(BUILD)/ermenek_gw.png -resize 25% doc/images/ermenek_gw_routed.png
+	convert $(BUILD)/gw_slice.png -resize 400x doc/images/gw_slice_routed.png
+	convert $(BUILD)/ermenek_gw.png -resize 400x doc/images/ermenek_gw_routed.png
 
 # Hand-off views of both levels: GDS, the slice abstract and timing views,
 # netlists, parasitics and constraints
