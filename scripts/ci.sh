@@ -71,10 +71,12 @@ slack_step ermenek_gw mbist
 background_signoff top_early signoff/ermenek_gw.toml --early build/ermenek_gw/placed.def
 step top_route make top-finish top-gds
 
-# The top's layout checks in three runs side by side, since each run takes its
-# tools one at a time: timing; the constraint audits; the layout itself
-background_signoff top_slack signoff/ermenek_gw.toml --only slack
-background_signoff top_constraints signoff/ermenek_gw.toml --only sdc,constrained
+# The top's layout checks in two runs side by side, since each run takes its
+# tools one at a time: timing and the constraint audits, which share the
+# timing runs of every mode and corner; and the layout itself. A third run
+# beside them would pass the machine's memory (a run and its tool take up to
+# 22 GB at the top).
+background_signoff top_timing signoff/ermenek_gw.toml --only slack,sdc,constrained
 background_signoff top_layout signoff/ermenek_gw.toml --only placement,macros,grid,routing
 background top_equiv make top-equiv
 wait
@@ -82,7 +84,7 @@ wait
 # Every step has left its result
 steps=(lock top_function slice_function slice_place slack_gw_slice_func slack_gw_slice_mbist slice_early
   slice_route slice_layout slice_equiv top_place slack_ermenek_gw_func slack_ermenek_gw_mbist top_early
-  top_route top_slack top_constraints top_layout top_equiv)
+  top_route top_timing top_layout top_equiv)
 passed=0
 failed=0
 failures=()
