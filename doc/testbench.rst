@@ -108,7 +108,13 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
        run fails unless windows had a COMMAND written in every cycle from 16
        before their edge 0 to 12 after it. Last, all sixteen locators are
        nested on one prefix with random lengths, so that every pair of them
-       decides some SID, and are rewritten under traffic.
+       decides some SID, and are rewritten under traffic. Then locator 15 is
+       set to length 32 and the others to 24 on a new prefix, and locators 0
+       to 14 are each moved to length 40 and back, three times, under
+       full-rate traffic with a SID that all sixteen match. Every move
+       changes the winner, and the two winners take their functions from
+       different SID bits, so a packet that sees a new length with the old
+       ranking, or the reverse, finds no SID entry and fails.
      - R3, R6, R7, section Tables and configuration
    * - ``punt``
      - Directed windows for every punt reason 1 to 14, each followed by a

@@ -1399,6 +1399,7 @@ module ermenek_gw_tb;
     sid_plan_t hot [$];
     sid_plan_t sid;
     logic [63:0] chain_prefix;
+    logic [63:0] rank_prefix;
     int chain_length [16];
     logic [15:0] chain_function [16];
     logic [127:0] sid_value;
@@ -1488,6 +1489,48 @@ module ermenek_gw_tb;
                                   4'hF));
         wait_core(30);
       end
+    end
+    drain(20000);
+
+    // Move each locator above a fixed one and back, so that every write changes the winner. The two
+    // winners take their functions from different bits, so a packet that sees the new length with the old
+    // ranking, or the reverse, finds no SID entry.
+    $display("BENCH locators moved past locator 15 under traffic");
+    rank_prefix = main_rng.next64() & mask64(40);
+    sid_value = main_rng.bits128();
+    sid_value[127:88] = rank_prefix[63:24];
+    while (sid_value[95:80] == sid_value[87:72]) begin
+      sid_value[79:72] = 8'(main_rng.next64());
+    end
+    for (int n = 0; n < 16; n++) begin
+      void'(push_table_write(TARGET_LOCATOR, n, locator_entry(rank_prefix, (n == 15) ? 32 : 24, 1'b1), 4'hF));
+      if (n == 15) begin
+        last = push_table_write(TARGET_SID1, int'(sid_index(4'(n), sid_value[95:80])),
+                                sid_entry(1'b1, BEHAVIOUR_DT6, 4'(n), sid_value[95:80], sid.vrf), 4'hF);
+      end else begin
+        last = push_table_write(TARGET_SID0, int'(sid_index(4'(n), sid_value[87:72])),
+                                sid_entry(1'b1, BEHAVIOUR_DT6, 4'(n), sid_value[87:72], sid.vrf), 4'hF);
+      end
+    end
+    ahb_wait(last);
+    wait_not_busy(5000);
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < 15; n++) begin
+        for (int length = 40; length >= 24; length -= 16) begin
+          for (int p = 0; p < 4; p++) begin
+            while (directed_window[p].size() < 24) begin
+              window = build_window(plan.make_packet(main_rng, sid_value, 1'b1,
+                                                     plan.pick_destination(main_rng, sid.vrf, 1'b1)),
+                                    main_rng.bits1536());
+              directed_window[p].push_back(window);
+              directed_beats[p].push_back(3);
+            end
+          end
+          ahb_wait(push_table_write(TARGET_LOCATOR, n, locator_entry(rank_prefix, length, 1'b1), 4'hF));
+          wait_core(main_rng.below(6));
+        end
+      end
+      $display("BENCH round %0d of locator moves, %0d results", round + 1, total_results());
     end
     drain(20000);
   endtask
