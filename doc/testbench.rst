@@ -44,6 +44,12 @@ taken stays unchanged, and compares each taken result with the model.
 ``pass_out`` is compared with ``pass_in`` of three cycles before in every
 cycle, through every reset.
 
+The interface specification lets the spine's input buffer take up to two
+beats before ``hdrN_ready`` falls. The bench reads this as a buffer of two
+entries that fills before the port closes. The slice takes no beat for at
+least 256 cycles of the clear after a core reset, so a pipe that keeps a
+beat offered through that time must have taken exactly two.
+
 Table writes and the model
 --------------------------
 
@@ -175,7 +181,9 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
        first cycle; both together; an AHB-Lite reset and a core reset in
        each cycle of a table-write crossing. Every reset has the
        specification's minimum length, and the core reset starts at a
-       random phase.
+       random phase. A pipe that still offers a beat 128 cycles after a core
+       reset ends must have taken exactly two beats by then, and the run
+       fails if no pipe was checked.
      - section Resets, R1, R2, R3, M1, M3
 
 Outcomes that the specification leaves open

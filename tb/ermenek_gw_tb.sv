@@ -18,6 +18,7 @@ module ermenek_gw_tb;
   localparam int LATENCY = 15;
   localparam int LATENCY_LIMIT = 17;
   localparam int CLEAR_CYCLES = 256;
+  localparam int BUFFER_CHECK_CYCLES = 128;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AHB_RESET_CYCLES = 4;
   localparam int MARCH_CYCLES = 5120;
@@ -305,6 +306,9 @@ module ermenek_gw_tb;
   bit intake_closed;
   bit clear_watch [4];
   longint clear_from;
+  int clear_beats [4];
+  bit buffer_watch [4];
+  int buffer_checks;
   int reset_beat_seen [5];
 
   // Outcome of one window under the shadow tables, with every allowed ordering of open commands
@@ -505,6 +509,7 @@ module ermenek_gw_tb;
     latency_max = 0;
     latency_min = 1000;
     interval_skip = 20;
+    buffer_checks = 0;
     ended_version = 0;
     status_trusted = 1'b1;
     command_known = 1'b0;
@@ -538,6 +543,8 @@ module ermenek_gw_tb;
       results_punted[p] = 0;
       interval_count[p] = 0;
       clear_watch[p] = 1'b0;
+      clear_beats[p] = 0;
+      buffer_watch[p] = 1'b0;
       input_backlog[p] = 1'b1;
       idle_cycles[p] = 0;
       for (int s = 0; s < 5; s++) begin
@@ -581,6 +588,7 @@ module ermenek_gw_tb;
     for (int p = 0; p < 4; p++) begin
       // Record a beat taken in the last cycle
       if (core_rst_n && hdr_valid[p] && hdr_ready[p] === 1'b1) begin
+        clear_beats[p]++;
         if (send_beat[p] == 2 && send_beats[p] > 3) begin
           push_expect(p, 1'b0, 1'b0);
         end
@@ -594,6 +602,18 @@ module ermenek_gw_tb;
           sending[p] = 1'b0;
         end else begin
           send_beat[p]++;
+        end
+      end
+
+      // Check that the port buffer filled while the slice cleared its tables
+      if (buffer_watch[p] && core_cycle - clear_from >= BUFFER_CHECK_CYCLES) begin
+        buffer_watch[p] = 1'b0;
+        if (core_rst_n && hdr_valid[p] && hdr_ready[p] !== 1'b1) begin
+          buffer_checks++;
+          if (clear_beats[p] != 2) begin
+            fail($sformatf("pipe %0d took %0d beats during the clear after a core reset, not two", p,
+                           clear_beats[p]));
+          end
         end
       end
 
@@ -1109,6 +1129,8 @@ module ermenek_gw_tb;
     clear_from = core_cycle;
     for (int p = 0; p < 4; p++) begin
       clear_watch[p] = 1'b1;
+      clear_beats[p] = 0;
+      buffer_watch[p] = 1'b1;
     end
   endtask
 
@@ -2802,6 +2824,12 @@ module ermenek_gw_tb;
       traffic(1'b1);
       wait_results(40);
       drain(2000);
+    end
+
+    // A port buffer that held fewer than two beats during a clear would leave this at zero
+    $display("BENCH %0d pipes checked for two buffered beats during a clear", buffer_checks);
+    if (buffer_checks == 0) begin
+      fail("no pipe offered a beat through a whole clear, so the port buffers went unchecked");
     end
   endtask
 
