@@ -116,7 +116,7 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
        nested on one prefix with random lengths, so that every pair of them
        decides some SID, and are rewritten under traffic. Then locator 15 is
        set to length 32 and the others to 24 on a new prefix, and locators 0
-       to 14 are each moved to length 40 and back, three times, under
+       to 14 are each moved to length 40 and back, twice, under
        full-rate traffic with a SID that all sixteen match. Every move
        changes the winner, and the two winners take their functions from
        different SID bits, so a packet that sees a new length with the old

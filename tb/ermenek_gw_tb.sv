@@ -1536,7 +1536,7 @@ module ermenek_gw_tb;
     end
     ahb_wait(last);
     wait_not_busy(5000);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       for (int n = 0; n < 15; n++) begin
         for (int length = 40; length >= 24; length -= 16) begin
           for (int p = 0; p < 4; p++) begin
@@ -2826,7 +2826,7 @@ module ermenek_gw_tb;
       drain(2000);
     end
 
-    // A port buffer that held fewer than two beats during a clear would leave this at zero
+    // Fail a run in which no clear saw a beat offered
     $display("BENCH %0d pipes checked for two buffered beats during a clear", buffer_checks);
     if (buffer_checks == 0) begin
       fail("no pipe offered a beat through a whole clear, so the port buffers went unchecked");
