@@ -273,7 +273,7 @@ The sign-off runs are:
    +test=mbist_fail +seed=7 +sram_stuck=u_route.g_group[3]. +stuck_slices=15 +stuck_bit=5
    +test=mbist_traffic +seed=8
    +test=resets +seed=9
-   +test=mbist_fail +seed=10 +sram_stuck=u_slice1.u_lookup.u_adjacency.g_half[1]. +stuck_slices=2 +stuck_bit=11 +sweep=0
+   +test=mbist_fail +seed=10 +sram_stuck=u_adjacency.g_half[1]. +stuck_slices=2 +stuck_bit=11 +sweep=0
    +test=tables +seed=11
 
 Route group 3 is fail bit 5, and adjacency half 1 is fail bit 11 (G + 3).
