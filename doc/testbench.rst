@@ -303,7 +303,7 @@ as libraries.
    build/bench/obj/ermenek_gw_tb +test=tables +seed=3 +period_ns=0.7407
 
 The four-state simulator named in ``tools/README.rst`` takes the same list
-and the same plusargs. The eleven runs take about 17 s together in
+and the same plusargs. The eleven runs take about 14 s together in
 Verilator.
 
 Figures
@@ -328,6 +328,72 @@ Figures
      - ``mbist``
      - under 50,000
      - 5,159 to 5,162, by the phase of hclk
+
+Mutant check
+------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and runs the bench against each of them. A mutant is caught when some run
+fails or hangs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``ermenek_gw``, before the locator moves and the buffer check
+     - 26 of 30
+     - 18 of 20
+   * - ``ermenek_gw``, with them
+     - 27 of 30
+     - 19 of 20
+
+The locator moves in ``tables`` catch a locator entry whose clock gate runs
+on the inverted clock. Its prefix and length then load half a cycle before
+its valid bit and the ranking, so one packet sees a torn entry. The buffer
+check in ``resets`` catches a port buffer that parks the first beat in its
+skid entry when the slice is not ready, and so lowers ``hdrN_ready`` after
+one beat.
+
+The following survivors change nothing that you can see at the ports of
+``ermenek_gw`` in a simulation without delays, so no port-level test can
+catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - ``rtl/gw_inner_pick.sv:55``, ``value == 8'd6`` stuck at 1 in
+       ``u_inner_high.choice6`` of slice 2
+     - The mutated compare belongs to the inner IPv6 header at offset 158.
+       Its destination ends at byte 197, past the window, so every such
+       packet is punted, with WINDOW or an earlier reason, whatever its next
+       header. The transport
+       flag only changes the flow hash, which a punted result does not
+       carry.
+   * - ``rtl/sram_256x64.sv:12``, ``ce`` stuck at 1 at the SID way 1 macro
+       of slice 3
+     - The macro also reads in idle cycles, but the collar loads its
+       capture register only in the cycle after a read that the collar
+       asked for, so the extra data is never registered. The only extra
+       writes come while the collars hold the SRAMs for MBIST, between
+       operations whose write flag stayed high, and every table SRAM is
+       cleared after MBIST before the next lookup.
+   * - ``rtl/gw_sram_collar.sv:83``, ``~write_taken_q`` stuck at 1 in a route
+       group collar of slice 3
+     - A write request that was already taken is taken again until the
+       writer sees it done. The repeat writes the same entry at the same
+       index, and the slot check still keeps it out of every cycle that a
+       lookup claims.
+   * - ``rtl/gw_lookup.sv:108``, ``~stage_punt[3]`` stuck at 1 in the SID read
+       of slice 2
+     - The SID ways are also read for a packet that the parser has already
+       punted. The read uses the slot that the packet holds anyway, so no
+       table write waits longer, and the entry that it captures is read only
+       for that packet, whose reason is already decided.
 
 Scan shift and reset simulations
 --------------------------------
