@@ -633,7 +633,8 @@ Results leave in the order of their windows, punted or not.
 ``rwN_valid`` and the result stay unchanged until taken. ``hdrN_ready`` is
 lowered, without losing a beat, while results wait at the north port, while
 the slice is clearing its tables, and while ``mbist_mode`` is high. The
-spine's input buffer can take up to two beats before ``hdrN_ready`` falls.
+spine's input buffer holds two beats, so while the slice takes none,
+``hdrN_ready`` falls once the buffer has taken two.
 The slice takes at most one window every three cycles; a short window
 occupies its three cycles too. The 15-cycle latency, and the limit of 17,
 hold for windows that arrive at most one every three cycles. Windows sent
@@ -904,7 +905,7 @@ Requests that meet
    * - A table command after a run while ``mbist_mode`` is high
      - Waits until ``mbist_mode`` falls and the clear ends.
    * - A header while a slice clears or ``mbist_mode`` is high
-     - Not taken (the spine buffer may hold two beats).
+     - Not taken once the spine's buffer holds two beats.
    * - ``core_rst_n`` during an MBIST result read
      - The read returns the ``hclk`` copy, which a core reset never changes.
 
