@@ -167,6 +167,17 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 48,213
      - 08_signoff
+   * - r15
+     - b5b508d
+     - slice, 110.16 x 258.12 um
+     - routed, repaired and slew ECO
+     - +10.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 48,213
+     - 09_eco
    * - t2
      - 9c3c55a
      - top, 439.78 x 525.96 um
@@ -189,3 +200,14 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 81,972
      - 08_signoff
+   * - t5
+     - 6be84c2
+     - top, 439.78 x 525.96 um
+     - routed, repaired (func, then shift hold) and slew ECO
+     - +10.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 75,360
+     - 09_eco

@@ -12,35 +12,36 @@ writes and MBIST results, and the MBIST controller.
 
 ![Routed top level: four slices beside the spine](doc/images/ermenek_gw_routed.png)
 
-The design is not signed off. Both levels are routed to GDS at full size
-and have had a whole sign-off run; the misses are listed below and in
-signoff/pending. The RTL is frozen at commit ef01f40 (doc/plan.rst, section
-RTL freeze).
+The slice `gw_slice` is signed off: its whole sign-off run ends in
+SIGNOFF PASS (run r15). The top is not signed off yet: it was built again on
+the signed-off slice (run t5), and its own checks pass, but its whole
+sign-off run has not finished at this commit. The RTL is frozen at commit
+ef01f40 (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
-Layout figures come from the flow at commit 197af70, with the top's GDS
-streamed as at e3fda35 (runs r14 of the slice and t4 of the top in
-runs/runs.rst) unless the row says otherwise. Every figure that
-rests on the SRAMs' typical-only views is an estimate.
+The slice's figures come from run r15 (flow at b5b508d) and the top's from
+run t5 (flow at 6be84c2), both in runs/runs.rst, unless the row says
+otherwise. Every figure that rests on the SRAMs' typical-only views is an
+estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Header to rewrite | at most 17 cycles | 15 | sign-off bench, `workload` | met |
 | Packet interval per pipe | 3 cycles | 3.0 | sign-off bench, `workload` | met |
 | MBIST run | under 50,000 cycles | 5,162 | sign-off bench, `mbist` | met |
-| Slice setup, SS, all modes | 0 ps | +13.7 ps | sign-off, slice r14 | met |
-| Slice hold, SS and FF, all modes | 0 ps | +7.0 ps | sign-off, slice r14 | met |
-| Top setup, SS | 0 ps | +11.4 ps (func and mbist; shift +5.1 ns) | sign-off, top t4 | met |
-| Top hold, SS and FF | 0 ps | +10.0 ps (FF) | sign-off, top t4 | met |
-| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps | setup +11.3 ps, hold +1.1 ps at worst | `make own-checks`, flat timing | met |
+| Slice setup, SS, all modes | 0 ps | +13.7 ps | sign-off, slice r15 | met |
+| Slice hold, SS and FF, all modes | 0 ps | +7.0 ps | sign-off, slice r15 | met |
+| Slice slew at SS | 320 ps | within limit | sign-off electrical, slice r15 | met |
+| Top setup, SS | 0 ps | +10.6 ps (func and mbist) | flow, top t5, after fill | met in the flow; sign-off not finished |
+| Top hold, SS and FF | 0 ps | +9.0 ps | flow, top t5, after fill | met in the flow; sign-off not finished |
+| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps | setup +11.3 ps, hold +8.9 ps at worst | `make own-checks`, flat timing, t5 | met |
 | Slice utilization | 63% | 65.2% after routing (placement at 56.5%) | `make own-checks` | met within the check's 62 to 69% |
-| SLVT share | at most 28% of cells | slice 8.7%, top 10.2% | `make own-checks` | met |
-| Static IR drop, slice + top, per rail | 3% | slice 0.58%, top 1.60% VDD, 1.26% VSS | sign-off ir | met (sum 2.18%) |
+| SLVT share | at most 28% of cells | slice 8.8%, top 13.0% | `make own-checks`, t5 | met |
+| Static IR drop, slice + top, per rail | 3% | slice 0.58% (r15); top 1.60% VDD, 1.26% VSS in t4 | sign-off ir | met in t4 (sum 2.18%); t5 not measured |
 | Scan chains | at most 1,500 flops | slice 838, spine 1,149 | `make own-checks`, scan-sim | met |
-| Slew at slow corner | 320 ps | slice: 9 pins of one net at 332 ps | sign-off electrical | missed (signoff/pending) |
-| Chip cells as placed | about 310,000 | 274,824 standard cells (top 81,972, each slice 48,213) and 48 SRAMs (G = 8) | sign-off placement | below; G kept at 8 (runs/02_sizing.rst) |
-| Sign-off at both levels | SIGNOFF PASS | slice FAIL (electrical); top run still going at this commit, every check it reached passing | whole runs | open |
+| Chip cells as placed | about 310,000 | 268,212 standard cells (top 75,360, each slice 48,213) and 48 SRAMs (G = 8) | own SLVT count, t5 | below; G kept at 8 (runs/02_sizing.rst) |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (r15); top run not finished | whole runs | open at the top |
 
 ## What is closed and what is open
 
@@ -52,29 +53,33 @@ Closed at this commit:
   levels and the mutant check passing.
 - Constraints of both levels in the three modes, and the flow of both levels
   from synthesis through scan, floorplan, placement, clock trees, routing,
-  the repair on routed wires, fill, extraction and GDS.
-- The slice's whole sign-off passes every check but electrical (one net
-  12 ps over the slew limit). Flat timing across both levels passes in all
-  three modes at SS and FF. The scan shift simulation flushes all 60
-  chains, and the four-state reset simulation finds no unknown control
-  output, at both levels.
+  the repairs on routed wires, a slew ECO, fill, extraction and GDS.
+- The slice's whole sign-off passes (SIGNOFF PASS, r15). Flat timing across
+  both levels passes in all three modes at SS and FF. The scan shift
+  simulation flushes all 60 chains, and the four-state reset simulation
+  finds no unknown control output, at both levels.
 
 Open:
 
-- The slice's sign-off fails electrical on one net (9 pins at 331 to 333 ps
-  of slew against 320 ps), which the repair on routed wires does not see;
-  it stands in signoff/pending, with the tries that did not clear it in
-  runs/08_signoff.rst. Until the slice passes, the top's check of levels
-  cannot pass, so neither level is signed off.
+- The top's whole sign-off on t5 has not finished. A run of t4 passed every
+  check that it reached (runs/08_signoff.rst); the t5 run was stopped by
+  the machine's memory limit while other runs shared it (runs/09_eco.rst).
 - The top's placement slack is -60.8 ps against the CI's -37 ps bar since
   its ports got buffers (listed in signoff/pending); the routed top meets
   setup and hold.
-- The top carries about 25,000 hold buffers: every input port's register
-  sits near the mean clock arrival that the port delays count from, in
-  func and again in shift. Clocking the input port registers early would
-  remove most of them; this is not tried.
+- The top carries many hold buffers: every input port's register sits near
+  the mean clock arrival that the port delays count from, in func and again
+  in shift. Clocking the input port registers early would remove most of
+  them; this is not tried.
 - The slice port budgets of the plan were set before routing and are not
   re-derived from the routed top; flat timing across both levels passes.
+- Four of the top's mutants survive its bench (27 of 30 caught among all
+  modules, 19 of 20 in control logic; sign-off's mutant check passes), and
+  doc/testbench.rst gives for each why no test at the ports can tell it
+  from the design. The slice's check passes with four survivors (a collar's
+  `check_q`, a route group's `length_first_q`, bit 3 of locator 11's
+  `length_q` and the encapsulation's `ctx_valid`), which no test has been
+  written for and which are not analysed.
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
 
