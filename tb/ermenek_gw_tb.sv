@@ -1428,6 +1428,11 @@ module ermenek_gw_tb;
     window_t window;
     int number;
     int last;
+    logic [63:0] walk_prefix;
+    logic [15:0] walk_function;
+    route_plan_t route;
+    logic [127:0] groups_word;
+    int settings [4][2];
     commands = 70;
     void'($value$plusargs("commands=%d", commands));
     plan.make_realistic(main_rng, 3, 2, 24, 1'b0);
@@ -1555,6 +1560,92 @@ module ermenek_gw_tb;
       $display("BENCH round %0d of locator moves, %0d results", round + 1, total_results());
     end
     drain(20000);
+
+    // Walk each locator alone through the lengths 0 to 64 in steps of 8
+    $display("BENCH each locator alone at every multiple of 8");
+    for (int n = 0; n < 16; n++) begin
+      last = push_table_write(TARGET_LOCATOR, n, locator_entry(64'h0, 0, 1'b0), 4'hF);
+    end
+    ahb_wait(last);
+    wait_not_busy(5000);
+    walk_prefix = main_rng.next64();
+    route = pick_route(sid.vrf, 1'b1);
+    for (int n = 0; n < 16; n++) begin
+      walk_function = 16'(main_rng.next64());
+      write_table(TARGET_SID0 + n % 2, int'(sid_index(4'(n), walk_function)),
+                  sid_entry(1'b1, BEHAVIOUR_DT6, 4'(n), walk_function, sid.vrf), 4'hF);
+      for (int length = 0; length <= 64; length += 8) begin
+        sid_value = main_rng.bits128();
+        sid_value[127:64] = (sid_value[127:64] & ~mask64(length)) | (walk_prefix & mask64(length));
+        sid_value[127 - length -: 16] = walk_function;
+        write_and_probe(TARGET_LOCATOR, n, locator_entry(walk_prefix & mask64(length), length, 1'b1), sid_value,
+                        1'b1, route);
+      end
+      write_table(TARGET_LOCATOR, n, locator_entry(64'h0, 0, 1'b0), 4'hF);
+    end
+    $display("BENCH locator walk done, %0d results", total_results());
+
+    // Give each route group alone lengths that set and clear every bit, with a route that only it holds
+    $display("BENCH each route group alone at its extreme lengths");
+    walk_function = 16'(main_rng.next64());
+    write_table(TARGET_LOCATOR, 0, locator_entry(walk_prefix & mask64(48), 48, 1'b1), 4'hF);
+    write_table(TARGET_SID0, int'(sid_index(4'd0, walk_function)),
+                sid_entry(1'b1, BEHAVIOUR_DT6, 4'd0, walk_function, sid.vrf), 4'hF);
+    write_table(TARGET_SID1, int'(sid_index(4'd0, walk_function ^ 16'h0101)),
+                sid_entry(1'b1, BEHAVIOUR_DT4, 4'd0, walk_function ^ 16'h0101, sid.vrf), 4'hF);
+    settings = '{'{1, 63}, '{1, 64}, '{0, 0}, '{0, 31}};
+    for (int g = 0; g < GROUPS; g++) begin
+      foreach (settings[k]) begin
+        groups_word = '0;
+        groups_word[8 * g +: 7] = 7'(settings[k][1]);
+        groups_word[8 * g + 7] = settings[k][0] != 0;
+        groups_word[96 + g] = 1'b1;
+        route.group = 4'(g);
+        route.family = settings[k][0] != 0;
+        route.vrf = sid.vrf;
+        route.length = 7'(settings[k][1]);
+        route.key = route_key(main_rng.bits128(), route.family, settings[k][1]);
+        route.adjacency = 8'(main_rng.below(24));
+        write_table(TARGET_ROUTE0 + g, int'(route_index(g, route.key, route.vrf)),
+                    route_entry(1'b1, route.family, route.vrf, route.key, route.adjacency), 4'hF);
+        sid_value = main_rng.bits128();
+        sid_value[127:80] = walk_prefix[63:16];
+        sid_value[79:64] = route.family ? walk_function : walk_function ^ 16'h0101;
+        write_and_probe(TARGET_CONFIG, 2, entry_t'(groups_word), sid_value, route.family, route);
+      end
+    end
+    $display("BENCH group walk done, %0d results", total_results());
+  endtask
+
+  // A route of this VRF and family from the plan
+  function automatic route_plan_t pick_route(logic [11:0] vrf, bit family);
+    route_plan_t candidates [$];
+    foreach (plan.routes[r]) begin
+      if (plan.routes[r].vrf == vrf && plan.routes[r].family == family) begin
+        candidates.push_back(plan.routes[r]);
+      end
+    end
+    if (candidates.size() == 0) begin
+      return plan.routes[0];
+    end
+    return candidates[main_rng.below(candidates.size())];
+  endfunction
+
+  // Write one entry, then send three windows on every pipe that depend on it and wait for their results
+  task automatic write_and_probe(int target, int index, entry_t entry, logic [127:0] sid_value, bit inner_ipv6,
+                                 route_plan_t route);
+    window_t window;
+    write_table(target, index, entry, 4'hF);
+    wait_not_busy(5000);
+    for (int k = 0; k < 3; k++) begin
+      window = build_window(plan.make_packet(main_rng, sid_value, inner_ipv6, plan.make_destination(main_rng, route)),
+                            main_rng.bits1536());
+      for (int p = 0; p < 4; p++) begin
+        directed_window[p].push_back(window);
+        directed_beats[p].push_back(3);
+      end
+    end
+    drain(4000);
   endtask
 
   // Punt reasons
