@@ -70,7 +70,8 @@
    "+test=mbist_traffic +seed=8",
    "+test=resets +seed=9",
    "+test=mbist_fail +seed=10 +sram_stuck=u_adjacency.g_half[1]. +stuck_slices=2 +stuck_bit=11 +sweep=0",
-   "+test=tables +seed=11"
+   "+test=tables +seed=11",
+   "+test=mbist_fail +seed=12 +sram_stuck=u_sid.g_way[0]. +stuck_slices=1 +stuck_bit=0 +sweep=0"
   ]
  },
  "spec": "doc/interface.rst",
