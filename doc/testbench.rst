@@ -120,7 +120,12 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
        full-rate traffic with a SID that all sixteen match. Every move
        changes the winner, and the two winners take their functions from
        different SID bits, so a packet that sees a new length with the old
-       ranking, or the reverse, finds no SID entry and fails.
+       ranking, or the reverse, finds no SID entry and fails. Then each
+       locator alone is set to every multiple of 8 from 0 to 64, and each
+       route group alone to IPv6 /63 and /64 and IPv4 /0 and /31 with a route
+       that only it holds. Every step sends three windows on each pipe that
+       depend on it and waits for their results, so that every bit of every
+       locator and group length is seen both set and clear.
      - R3, R6, R7, section Tables and configuration
    * - ``punt``
      - Directed windows for every punt reason 1 to 14, each followed by a
@@ -160,7 +165,8 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
        ``mbist_mode`` falls. Every read must show the run going, cleared, or
        the whole result. One sign-off run makes route group 3 fail in every
        slice and sweeps the resets; another makes one adjacency half of
-       slice 1 fail and leaves the sweep out.
+       slice 1 fail and leaves the sweep out, and a third makes SID way 0 of
+       slice 0 fail, also without the sweep.
      - section MBIST, section Resets, R3, R6
    * - ``mbist_traffic``
      - Raises ``mbist_mode`` and starts MBIST under full-rate traffic. Every
@@ -275,8 +281,10 @@ The sign-off runs are:
    +test=resets +seed=9
    +test=mbist_fail +seed=10 +sram_stuck=u_adjacency.g_half[1]. +stuck_slices=2 +stuck_bit=11 +sweep=0
    +test=tables +seed=11
+   +test=mbist_fail +seed=12 +sram_stuck=u_sid.g_way[0]. +stuck_slices=1 +stuck_bit=0 +sweep=0
 
-Route group 3 is fail bit 5, and adjacency half 1 is fail bit 11 (G + 3).
+SID way 0 is fail bit 0, route group 3 is fail bit 5, and adjacency half 1 is
+fail bit 11 (G + 3).
 The instance paths follow the RTL hierarchy, so you must change them
 together with the RTL.
 
@@ -303,7 +311,7 @@ as libraries.
    build/bench/obj/ermenek_gw_tb +test=tables +seed=3 +period_ns=0.7407
 
 The four-state simulator named in ``tools/README.rst`` takes the same list
-and the same plusargs. The eleven runs take about 14 s together in
+and the same plusargs. The twelve runs take about 14 s together in
 Verilator.
 
 Figures
@@ -334,7 +342,9 @@ Mutant check
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
 and runs the bench against each of them. A mutant is caught when some run
-fails or hangs.
+fails or hangs. The slice's mutants are placed in slice 0 of the top bench
+(``dut.u_slice0``), so the bench sees them only at the ports of
+``ermenek_gw``.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +358,12 @@ fails or hangs.
    * - ``ermenek_gw``, with them
      - 27 of 30
      - 19 of 20
+   * - ``gw_slice``, before the length walks and the SID way run
+     - 27 of 30
+     - 19 of 20
+   * - ``gw_slice``, with them
+     - 30 of 30
+     - 19 of 20
 
 The locator moves in ``tables`` catch a locator entry whose clock gate runs
 on the inverted clock. Its prefix and length then load half a cycle before
@@ -355,6 +371,13 @@ its valid bit and the ranking, so one packet sees a torn entry. The buffer
 check in ``resets`` catches a port buffer that parks the first beat in its
 skid entry when the slice is not ready, and so lowers ``hdrN_ready`` after
 one beat.
+
+The length walks in ``tables`` catch two slice mutants. One clears bit 1 of
+route group 2's length in the copy that the route engine takes at edge 3,
+which no realistic length shows because every one is a multiple of 8. The
+other sets bit 3 of locator 11's length in the compare ``length_q > 16``,
+which only a /16 locator 11 shows. The ``mbist_fail`` run with SID way 0
+of slice 0 stuck catches a collar that never compares the reads of that way.
 
 The following survivors change nothing that you can see at the ports of
 ``ermenek_gw`` in a simulation without delays, so no port-level test can
@@ -394,6 +417,13 @@ catch them.
        punted. The read uses the slot that the packet holds anyway, so no
        table write waits longer, and the entry that it captures is read only
        for that packet, whose reason is already decided.
+   * - ``rtl/gw_encap.sv:101``, ``ctx_valid`` stuck at 1 in
+       ``ctx_valid & ctx_ready`` of slice 0
+     - The output register of the slice then also loads while no context is
+       offered, but ``rw_valid`` still falls, so only the slice's rewrite
+       word changes while it is not valid. The spine's port buffer takes
+       that word only with ``rw_valid`` high, so it never reaches
+       ``rwN_data``, ``rwN_punt``, ``rwN_reason`` or ``rwN_strip``.
 
 Scan shift and reset simulations
 --------------------------------
