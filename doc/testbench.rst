@@ -124,8 +124,9 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
        locator alone is set to every multiple of 8 from 0 to 64, and each
        route group alone to IPv6 /63 and /64 and IPv4 /0 and /31 with a route
        that only it holds. Every step sends three windows on each pipe that
-       depend on it and waits for their results, so that every bit of every
-       locator and group length is seen both set and clear.
+       depend on it and waits for their results. Every group length bit is
+       thus seen both set and clear, and every locator length bit from bit 3
+       up.
      - R3, R6, R7, section Tables and configuration
    * - ``punt``
      - Directed windows for every punt reason 1 to 14, each followed by a
