@@ -359,6 +359,9 @@ fails or hangs. The slice's mutants are placed in slice 0 of the top bench
    * - ``ermenek_gw``, with them
      - 27 of 30
      - 19 of 20
+   * - ``ermenek_gw``, with the length walks and the SID way run
+     - 27 of 30
+     - 19 of 20
    * - ``gw_slice``, before the length walks and the SID way run
      - 27 of 30
      - 19 of 20
