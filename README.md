@@ -58,6 +58,10 @@ Closed at this commit:
   both levels passes in all three modes at SS and FF. The scan shift
   simulation flushes all 60 chains, and the four-state reset simulation
   finds no unknown control output, at both levels.
+- Mutants: the slice's bench catches 30 of 30 among all modules and 19 of
+  20 in control logic, the top's 27 of 30 and 19 of 20. doc/testbench.rst
+  gives, for each of the five survivors, why no test at the ports can tell
+  it from the design.
 
 Open:
 
@@ -73,13 +77,6 @@ Open:
   them; this is not tried.
 - The slice port budgets of the plan were set before routing and are not
   re-derived from the routed top; flat timing across both levels passes.
-- Four of the top's mutants survive its bench (27 of 30 caught among all
-  modules, 19 of 20 in control logic; sign-off's mutant check passes), and
-  doc/testbench.rst gives for each why no test at the ports can tell it
-  from the design. The slice's check passes with four survivors (a collar's
-  `check_q`, a route group's `length_first_q`, bit 3 of locator 11's
-  `length_q` and the encapsulation's `ctx_valid`), which no test has been
-  written for and which are not analysed.
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
 
