@@ -38,7 +38,10 @@ Run r15, the whole sign-off of the slice on that layout::
     SIGNOFF PASS gw_slice: 27 passed; not applicable: frozen, antenna,
       rebuilt, levels, goals, faults, record
 
-The pending row for the slew is removed.
+The pending row for the slew is removed. The same layout passed the whole
+sign-off again at cff7b2c, with the bench that catches more mutants
+(bench 15 of 15, gatesim 24 of 24, mutants and coverage passing), in
+14 minutes.
 
 The top on the new slice
 ------------------------
@@ -103,6 +106,36 @@ stage, and the top's layout checks in two runs with folders of their own.
 A first form with three top runs side by side, beside a whole top sign-off,
 ran the machine out of memory (the kernel stopped two timing runs of
 10.4 GB each and one sign-off process of 11.8 GB), so slack, sdc and
-constrained, which share the timing runs, now run together. In that
-rehearsal, on a clean clone of 919e633 beside a whole slice sign-off,
-every step up to the top's routing passed, in 23 minutes from the start.
+constrained, which share the timing runs, now run together.
+
+A rehearsal on a clean clone of 6a62f13, with an empty home folder, passed
+all 18 steps in 141 minutes (8,485 s of the 10,800). Two whole slice
+sign-offs and the bench work on surviving mutants shared the machine for
+part of it, and memory in use peaked at 37.9 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Beside
+   * - slice_function
+     - 228
+     - top_function (647)
+   * - slice_place, slice_route, slice_equiv
+     - 71, 126, 11
+     - slice_early (185), then slice_layout (769)
+   * - top_place
+     - 105
+     - slice_layout
+   * - top_route
+     - 581
+     - top_early (253)
+   * - top_timing (slack, sdc, constrained)
+     - 7,361
+     - top_layout (2,698), top_equiv (12)
+
+Most of top_timing is its nine timing runs (about 4 minutes each) and its
+three constraint audits at SS (26 to 27 minutes each), which sign-off runs
+one after another. The bench grew by one run and a few walks after this
+rehearsal; those run beside the flow, off the longest path.
