@@ -87,6 +87,28 @@ Flat timing on t5, worst of each mode and corner::
     shift SS  setup +5.2 ns   hold +9.5 ps
     shift FF  setup +5.5 ns   hold +8.9 ps
 
+The whole sign-off of t5 (flow at 6be84c2, bench at cff7b2c) took
+2 h 54 min alone on the machine. Every check that had reported when this
+record was written passed but one, the static IR drop::
+
+    PASS  slack        54 of 54 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  sdc          31 of 31 items passed
+    PASS  constrained  26 of 26 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 2.129 % (at most 2), 14.9 mV at u_slice1 (55.08, 397.284)
+            fail drop/VSS: 2.1716 % (at most 2), 15.2 mV at u_slice3 (384.696, 129.06)
+
+The power check now counts each slice with the 85.16 mW of the slice's own
+run, since the slice's sign-off report is there to read; t4 was judged
+while it was not, and read 1.60% and 1.26%. The worst points lie at the
+slices' edges, so the top's grid must carry more current into the slices.
+The miss stands in signoff/pending. The sum with the slice's own drop
+(0.58%) is about 2.75%, under the 3% of the own IR check.
+
 The top has 75,360 cells after this run (81,972 in t4); SLVT is 13.0% of
 them (10.2% in t4).
 
