@@ -88,8 +88,9 @@ Flat timing on t5, worst of each mode and corner::
     shift FF  setup +5.5 ns   hold +8.9 ps
 
 The whole sign-off of t5 (flow at 6be84c2, bench at cff7b2c) took
-2 h 54 min alone on the machine. Every check that had reported when this
-record was written passed but one, the static IR drop::
+3 h 9 min alone on the machine. It passed 29 checks, levels and goals
+among them, and failed one, the static IR drop (setup +5.0 ps and hold
++2.3 ps in sign-off's figures)::
 
     PASS  slack        54 of 54 items passed
     PASS  electrical   19 of 19 items passed
@@ -107,7 +108,7 @@ run, since the slice's sign-off report is there to read; t4 was judged
 while it was not, and read 1.60% and 1.26%. The worst points lie at the
 slices' edges, so the top's grid must carry more current into the slices.
 The miss stands in signoff/pending. The sum with the slice's own drop
-(0.58%) is about 2.75%, under the 3% of the own IR check.
+stays under 3% in the own IR check (VDD 2.71%, VSS 2.74%).
 
 The top has 75,360 cells after this run (81,972 in t4); SLVT is 13.0% of
 them (10.2% in t4).

@@ -34,12 +34,12 @@ estimate.
 | Slice setup, SS, all modes | 0 ps | +13.7 ps | sign-off, slice r15 | met |
 | Slice hold, SS and FF, all modes | 0 ps | +7.0 ps | sign-off, slice r15 | met |
 | Slice slew at SS | 320 ps | within limit | sign-off electrical, slice r15 | met |
-| Top setup and hold, SS and FF, all modes | 0 ps | flow after fill: setup +10.6 ps, hold +9.0 ps | sign-off slack (54 of 54), top t5 | met |
+| Top setup and hold, SS and FF, all modes | 0 ps | setup +5.0 ps, hold +2.3 ps | sign-off slack (54 of 54), top t5 | met |
 | Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps | setup +11.3 ps, hold +8.9 ps at worst | `make own-checks`, flat timing, t5 | met |
 | Slice utilization | 63% | 65.2% after routing (placement at 56.5%) | `make own-checks` | met within the check's 62 to 69% |
 | SLVT share | at most 28% of cells | slice 8.8%, top 13.0% | `make own-checks`, t5 | met |
 | Static IR drop, top alone, per rail | 2% | 2.13% VDD, 2.17% VSS, with each slice's 85.16 mW counted | sign-off ir, top t5 | missed (signoff/pending) |
-| Static IR drop, slice + top, per rail | 3% | slice 0.58% (r15) + top 2.17% (t5) = 2.75% | sign-off ir at each level | met |
+| Static IR drop, slice + top, per rail | 3% | VDD 2.71%, VSS 2.74% | `make own-checks`, r15 and t5 | met |
 | Scan chains | at most 1,500 flops | slice 838, spine 1,149 | `make own-checks`, scan-sim | met |
 | Chip cells as placed | about 310,000 | 268,212 standard cells (top 75,360, each slice 48,213) and 48 SRAMs (G = 8) | own SLVT count, t5 | below; G kept at 8 (runs/02_sizing.rst) |
 | Sign-off at both levels | SIGNOFF PASS | slice PASS (r15); top fails ir (t5) | whole runs | open at the top |
@@ -69,8 +69,8 @@ Open:
 - The top's static IR drop is 2.13% on VDD and 2.17% on VSS against 2%,
   with the worst points at the slices' edges, now that sign-off counts
   each slice's own power (runs/09_eco.rst). The grid over the slices is not
-  yet strengthened. The whole t5 run had not ended its routing, levels and
-  goals checks when this commit was made.
+  yet strengthened. It is the whole run's only failure (29 checks pass,
+  levels and goals among them).
 - The top's placement slack is -60.8 ps against the CI's -37 ps bar since
   its ports got buffers (listed in signoff/pending); the routed top meets
   setup and hold.
