@@ -10,7 +10,7 @@ TOP := $(BUILD)/ermenek_gw
 VIEWS := $(SLICE)/views
 
 .PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-eco slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-eco top-finish slice-gds top-gds \
-  check-floorplan check-floorplan-top pictures drop-maps signoff-csv handoff signoff ci clean FORCE
+  check-floorplan check-floorplan-top pictures drop-maps signoff-csv handoff signoff release ci clean FORCE
 all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
 slice-synth: $(SLICE)/synth.v
@@ -501,6 +501,14 @@ handoff-broken: $(SLICE)/handoff.read_back
 # Both levels to GDS, the whole sign-off of each, and the project's own checks
 signoff: slice-gds top-gds top-views slice-equiv top-equiv
 	scripts/signoff.sh
+
+# A release: the whole sign-off of each level with the release bars (every
+# check; nothing may be open), the own checks, then the hand-off views. The
+# views are built and read back even when a check fails, and the target fails.
+release: slice-gds top-gds top-views slice-equiv top-equiv
+	SIGNOFF_ARGS=--release scripts/signoff.sh; status=$$?; \
+	  $(MAKE) handoff || status=1; \
+	  echo "release: $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; exit $$status
 
 # Checks that continuous integration runs on every landing
 ci:

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Whole sign-off of both levels, then the project's own checks
+# Whole sign-off of both levels, then the project's own checks.
+# SIGNOFF_ARGS is passed to each level's run (--release for a release).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,8 +28,8 @@ step() {
 }
 
 # The slice first, since the top's check of levels reads its verdict
-step slice signoff run signoff/gw_slice.toml
-step top signoff run signoff/ermenek_gw.toml
+step slice signoff run signoff/gw_slice.toml ${SIGNOFF_ARGS:-}
+step top signoff run signoff/ermenek_gw.toml ${SIGNOFF_ARGS:-}
 
 # The project's own checks
 step own_checks make own-checks

@@ -16,7 +16,8 @@ set cts(scan_delay_pin) B1
 set cts(scan_delay_cell) BUFx4_ASAP7_75t_R
 set cts(scan_delay_stages) 9
 set cts(hold_margin) 8
-# Shift hold has no repair after routing, so it keeps a margin for the wires
+# Shift hold keeps a margin for the wires here; after routing, a hold-only
+# stage repairs shift hold again on extracted wires
 set cts(shift_hold_margin) 15
 
 # Routing, below the grid's M8 and M9

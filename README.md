@@ -39,7 +39,8 @@ estimate.
 | Slice hold, SS and FF, all modes | 0 ps | +7.0 ps | sign-off, slice | met |
 | Top setup and hold, SS and FF, all modes | 0 ps | setup +2.6 ps, hold +6.4 ps | sign-off slack (54 of 54), top t6 | met |
 | Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps | setup +2.7 ps, hold +8.4 ps at worst | `make own-checks`, flat timing, t6 | met |
-| Slice utilization | 63% | 65.2% after routing (placement at 56.5%) | `make own-checks` | met within the check's 62 to 69% |
+| Slice utilization | 63% | 65.2% after routing (placement at 56.5%) | `make release` | as `make signoff`, with each level's run under sign-off's release bars (every check, nothing open), then `make handoff` |
+| `make own-checks` | met within the check's 62 to 69% |
 | SLVT share | at most 28% of cells | slice 8.8%, top 12.4% | `make own-checks`, t6 | met |
 | Static IR drop, top alone, per rail | 2% | VDD 1.49%, VSS 1.35%, with each slice's 85.16 mW counted | sign-off ir, top t6 | met |
 | Static IR drop, slice + top, per rail | 3% | VDD 2.08%, VSS 1.92% | `make own-checks`, r15 and t6 | met |
