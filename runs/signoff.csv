@@ -8,11 +8,8 @@ gw_slice,die_area_um2,28434.4992
 gw_slice,excepted_endpoints,96
 gw_slice,exceptions,9
 gw_slice,hold_slack_ns,0.007033
-gw_slice,ir_drop_mv,4.089999999999927
-gw_slice,ir_drop_pct,0.5842857142857039
 gw_slice,max_delays_ns,0.7407
 gw_slice,period_ns,0.7407
-gw_slice,placed_cells,48213
 gw_slice,power_mw,85.15802507921214
 gw_slice,setup_slack_ns,0.013656
 gw_slice,synth_cells,35308
@@ -27,11 +24,8 @@ ermenek_gw,die_area_um2,231304.58496
 ermenek_gw,excepted_endpoints,1830
 ermenek_gw,exceptions,21
 ermenek_gw,hold_slack_ns,0.006384
-ermenek_gw,ir_drop_mv,10.445999999999955
-ermenek_gw,ir_drop_pct,1.492285714285708
 ermenek_gw,max_delays_ns,0.7407
 ermenek_gw,period_ns,0.7407
-ermenek_gw,placed_cells,77218
 ermenek_gw,power_mw,368.5067654774418
 ermenek_gw,setup_slack_ns,0.002629
 ermenek_gw,synth_cells,31851

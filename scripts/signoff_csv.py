@@ -5,10 +5,18 @@ import argparse
 import json
 import sys
 
-FIGURES = ("bench_header_to_rewrite_cycles", "bench_mbist_cycles", "bench_packet_interval_cycles",
-           "cell_area_um2", "core_area_um2", "die_area_um2", "excepted_endpoints", "exceptions",
-           "hold_slack_ns", "ir_drop_mv", "ir_drop_pct", "max_delays_ns", "period_ns", "placed_cells",
-           "power_mw", "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um")
+
+def recorded_figures(report, path):
+    """The figures that sign-off's record check compares: those its checks mark as recorded."""
+    found = {}
+    for name, check in report.get("checks", {}).items():
+        for figure, entry in (check.get("figures") or {}).items():
+            if not isinstance(entry, dict) or "recorded" not in entry or "value" not in entry:
+                print(f"FAILED signoff_csv: {path}: figure {figure} of check {name} cannot be read")
+                sys.exit(1)
+            if entry["recorded"]:
+                found[figure] = entry["value"]
+    return found
 
 
 def main():
@@ -36,11 +44,12 @@ def main():
             print(f"FAILED signoff_csv: {path} is not a whole run (left out: {report['not_run']})")
             sys.exit(1)
         notes.append(f"{report['top']} {report.get('verdict')}")
-        for name in FIGURES:
-            if name not in figures:
-                print(f"FAILED signoff_csv: {path} has no figure {name}")
-                sys.exit(1)
-            rows.append((report["top"], name, figures[name]))
+        recorded = recorded_figures(report, path)
+        if not recorded:
+            print(f"FAILED signoff_csv: {path} marks no figure as recorded")
+            sys.exit(1)
+        for name in sorted(recorded):
+            rows.append((report["top"], name, recorded[name]))
 
     # Write one row a figure. Sign-off's record check reads the file as bare
     # columns, so the file carries no line on its generator; runs/ names it.
