@@ -39,8 +39,7 @@ estimate.
 | Slice hold, SS and FF, all modes | 0 ps | +7.0 ps | sign-off, slice | met |
 | Top setup and hold, SS and FF, all modes | 0 ps | setup +2.6 ps, hold +6.4 ps | sign-off slack (54 of 54), top t6 | met |
 | Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps | setup +2.7 ps, hold +8.4 ps at worst | `make own-checks`, flat timing, t6 | met |
-| Slice utilization | 63% | 65.2% after routing (placement at 56.5%) | `make release` | as `make signoff`, with each level's run under sign-off's release bars (every check, nothing open), then `make handoff` |
-| `make own-checks` | met within the check's 62 to 69% |
+| Slice utilization | 63% | 65.2% after routing (placement at 56.5%) | `make own-checks` | met within the check's 62 to 69% |
 | SLVT share | at most 28% of cells | slice 8.8%, top 12.4% | `make own-checks`, t6 | met |
 | Static IR drop, top alone, per rail | 2% | VDD 1.49%, VSS 1.35%, with each slice's 85.16 mW counted | sign-off ir, top t6 | met |
 | Static IR drop, slice + top, per rail | 3% | VDD 2.08%, VSS 1.92% | `make own-checks`, r15 and t6 | met |
@@ -114,6 +113,7 @@ folder elsewhere; everything in it is rebuilt from the committed files.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage at each level, both levels through detailed routing, the floorplan checks, placement slack and the early sign-off check of each level, sign-off's layout, constraint and slack checks of the slice, sign-off's placement, macro and grid checks of the top, the routing check of each level, flat timing of both levels in every mode at SS and FF, and the equivalence proofs of the routed netlists (about half an hour, run record "CI in about half an hour") |
 | `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own checks (`own-checks`, `scan-sim`, `reset-sim`) |
+| `make release` | as `make signoff`, with each level's run under sign-off's release bars (every check, nothing open), then `make handoff` |
 | `make own-checks` | utilization, SLVT share, the sum of both levels' IR drop, scan chains, flat timing and the routing check of each level; `make own-checks-broken` shows each one failing on a bad input |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations; their `-broken` targets fail on purpose |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, abstract, Liberty and SPEF for each corner, netlist, one SDC for each mode), each read back into the tool that uses it; `make handoff-broken` shows the read-back failing on a broken copy of each view |
