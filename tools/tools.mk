@@ -27,6 +27,8 @@ FLOW_HOLD_REPAIR_HOOK := tools/hooks/repair_routed_hold.tcl
 
 # Wire estimates from the extraction rules, for timing a placed level as the routed wires will time
 FLOW_ESTIMATE_HOOK := tools/hooks/estimate_rules.tcl
+# The registers that ports reach, by the layout tool's fan-out walk (clock plan of the top)
+FLOW_FANOUT_HOOK := tools/hooks/fanout_registers.tcl
 
 # The router's trace of the wires for opens and dead ends, which the routing check sources
 CHECK_WIRING_HOOK := tools/hooks/check_wiring.tcl
