@@ -268,13 +268,15 @@ $(TOP)/floorplan.checked: $(TOP)/check.stamp
 	@touch $@
 
 # Top clock tree, routing and finish, with the slices by their slow and fast views
+# PORT_SKEW=1 clocks the top's input port registers ahead of the others (flow/port_skew.tcl)
+PORT_SKEW ?= 0
 TOP_STAGE_ENV = $(FLOW_ENV) FLOW_SETTINGS=flow/top/settings.tcl FLOW_ROUTE_SETTINGS=flow/top/route_settings.tcl \
-  FLOW_LIBS="$(LIBS) $(VIEWS)/gw_slice_slow.lib" FLOW_FAST_LIBS="$(FAST_LIBS) $(VIEWS)/gw_slice_fast.lib" \
+  FLOW_PORT_SKEW=$(PORT_SKEW) FLOW_FANOUT_HOOK=$(FLOW_FANOUT_HOOK) FLOW_LIBS="$(LIBS) $(VIEWS)/gw_slice_slow.lib" FLOW_FAST_LIBS="$(FAST_LIBS) $(VIEWS)/gw_slice_fast.lib" \
   FLOW_REPORTS=$(TOP)/reports
 TOP_VIEWS := $(VIEWS)/gw_slice.lef $(VIEWS)/gw_slice_slow.lib $(VIEWS)/gw_slice_fast.lib
 TOP_STAGE := flow/read_corners.tcl flow/top/settings.tcl flow/top/route_settings.tcl
 $(TOP)/cts.stamp: $(TOP)/placed.odb $(TOP_VIEWS) FORCE
-	$(call stamp,$@,$(TOP)/placed.odb flow/clock_tree.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+	$(call stamp,$@,$(TOP)/placed.odb flow/clock_tree.tcl flow/port_skew.tcl $(FLOW_FANOUT_HOOK) $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE) port_skew=$(PORT_SKEW))
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	@echo "Building the clock trees of ermenek_gw"
 	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/placed.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \

@@ -382,6 +382,17 @@ the four north port buffers and its north stage, and a middle region its
 middle stage. Repair buffers are released from the regions before
 legalization, so repeaters on the long wires stay where the placer put them.
 
+The input port registers are clocked at the tree's balance point, and the
+input delays count from the register at the mean clock arrival, so each
+input path needs hold buffers for the derate on the whole latency. A clock
+plan that moves every other register clock pin, and the slices' clock
+pins, behind one delay buffer on its leaf net puts the input port
+registers up to 34.6 ps ahead of the mean at SS, inside sign-off's 37 ps
+window, and spares about 5,100 of the top's 20,300 hold buffers (run record
+"Input port registers clocked ahead of the mean"). It is built with
+``make PORT_SKEW=1`` and is not yet the default: the release layout is
+built without it.
+
 The top routes signals on M2 to M7. Routing blockages on M1 to M6 cover
 every slice except a 1 um strip along its pin edge, so only M7 crosses a
 slice. M7 straps join the slices' M6 supply pins, and a mesh of 1.6 um

@@ -48,6 +48,11 @@ if {[info exists cts(scan_delay_stages)]} {
   detailed_placement
 }
 
+# Clock the input port registers ahead of the others, where the level asks for it
+if {[info exists cts(port_skew_cell)]} {
+  source [file join [file dirname [info script]] port_skew.tcl]
+}
+
 # Read the constraints again, so that port delays follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -15,6 +15,14 @@ set cts(scan_delay_pattern) *bus_clock_mux?u_mux
 set cts(scan_delay_pin) B1
 set cts(scan_delay_cell) BUFx4_ASAP7_75t_R
 set cts(scan_delay_stages) 9
+# With PORT_SKEW=1, the input port registers sit ahead of the others by one
+# buffer's delay (about 34 ps at SS), within sign-off's window of 37 ps
+# around the mean; run record "Input port registers clocked ahead of the mean"
+if {[info exists ::env(FLOW_PORT_SKEW)] && $::env(FLOW_PORT_SKEW) eq "1"} {
+  set cts(port_skew_cell) BUFx4_ASAP7_75t_SL
+  set cts(port_skew_inputs) {hdr* rw* pass_*}
+  set cts(port_skew_macros) {gw_slice}
+}
 set cts(hold_margin) 8
 # Shift hold keeps a margin for the wires here; after routing, a hold-only
 # stage repairs shift hold again on extracted wires

@@ -1,0 +1,110 @@
+# Clock the input port registers ahead of the others
+#
+# The input delays count from a register at the mean clock arrival, at its
+# early arrival, while an input port register captures at its own late
+# arrival. The derate on the whole latency then asks every input path for
+# hold buffers. Here every register clock pin that is not an input port
+# register's, and every slice clock pin, moves behind one delay buffer on
+# its leaf net, so that the input port registers sit ahead of the mean and
+# the others a little after it. Sign-off's clocks check bounds how far.
+#
+# Sourced by the clock tree stage after the tree is built, with the
+# constraints read, and with FLOW_FANOUT_HOOK naming the fan-out walk.
+# Settings: cts(port_skew_cell), cts(port_skew_inputs) (port patterns whose
+# data fan-in marks an input port register) and cts(port_skew_macros)
+# (masters whose clock pins move with the others).
+
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster $cts(port_skew_cell)]
+if {$master eq "NULL"} {
+  error "port skew: no cell $cts(port_skew_cell)"
+}
+
+# Input port registers: those with a data input in the fan-out of a data input port
+set inputs {}
+foreach pattern $cts(port_skew_inputs) {
+  foreach port [get_ports -quiet $pattern] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    }
+  }
+}
+if {$inputs eq {}} {
+  error "port skew: no input port matches $cts(port_skew_inputs)"
+}
+source $::env(FLOW_FANOUT_HOOK)
+set early [dict create]
+foreach inst [flow_fanout_registers $inputs] {
+  dict set early $inst 1
+}
+if {[dict size $early] == 0} {
+  error "port skew: the input ports reach no register"
+}
+
+# Register clock pins by their net
+set moved 0
+set kept 0
+set loads_of [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "port skew: no instance $inst_name"
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[dict exists $early $inst_name]} {
+    incr kept
+    continue
+  }
+  dict lappend loads_of [$net getName] $iterm
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $cts(port_skew_macros)} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict lappend loads_of [$net getName] $iterm
+      }
+    }
+  }
+}
+
+# One delay buffer on each leaf net, driving the pins that move, at their centre
+set count 0
+dict for {net_name iterms} $loads_of {
+  set net [$block findNet $net_name]
+  set xs 0
+  set ys 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr xs $x
+    incr ys $y
+  }
+  set n [llength $iterms]
+  set buffer [odb::dbInst_create $block $master port_skew_$count]
+  $buffer setLocation [expr {$xs / $n}] [expr {$ys / $n}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block port_skew_net_$count]
+  $out setSigType CLOCK
+  [$buffer findITerm Y] connect $out
+  $buffer setDoNotTouch 1
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  incr moved $n
+  incr count
+}
+puts "port skew: [dict size $early] input port registers stay ahead ($kept clock pins); $moved clock pins moved behind $count $cts(port_skew_cell)"
+global_connect
+detailed_placement
