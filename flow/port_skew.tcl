@@ -11,8 +11,9 @@
 # Sourced by the clock tree stage after the tree is built, with the
 # constraints read, and with FLOW_FANOUT_HOOK naming the fan-out walk.
 # Settings: cts(port_skew_cell), cts(port_skew_inputs) (port patterns whose
-# data fan-in marks an input port register) and cts(port_skew_macros)
-# (masters whose clock pins move with the others).
+# data fan-in marks an input port register), cts(port_skew_macros) (masters
+# whose clock pins move with the others) and cts(port_skew_max_pins) (the
+# most pins that one delay buffer drives).
 
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $cts(port_skew_cell)]
@@ -78,9 +79,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One delay buffer on each leaf net, driving the pins that move, at their centre
+# Split a leaf net's pins that move into groups of at most max_pins, halving
+# each group across its wider side, so that no delay buffer drives a slow edge
+proc port_skew_groups {iterms max_pins} {
+  if {[llength $iterms] <= $max_pins} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [port_skew_groups [lrange $sorted 0 [expr {$half - 1}]] $max_pins] \
+    [port_skew_groups [lrange $sorted $half end] $max_pins]]
+}
+
+# One delay buffer for each group of the pins that move on a leaf net, at their centre
 set count 0
+set groups {}
 dict for {net_name iterms} $loads_of {
+  foreach group [port_skew_groups $iterms $cts(port_skew_max_pins)] {
+    lappend groups [list $net_name $group]
+  }
+}
+foreach entry $groups {
+  lassign $entry net_name iterms
   set net [$block findNet $net_name]
   set xs 0
   set ys 0
@@ -105,6 +135,6 @@ dict for {net_name iterms} $loads_of {
   incr moved $n
   incr count
 }
-puts "port skew: [dict size $early] input port registers stay ahead ($kept clock pins); $moved clock pins moved behind $count $cts(port_skew_cell)"
+puts "port skew: [dict size $early] input port registers stay ahead ($kept clock pins); $moved clock pins of [dict size $loads_of] nets moved behind $count $cts(port_skew_cell), at most $cts(port_skew_max_pins) each"
 global_connect
 detailed_placement

@@ -22,6 +22,8 @@ if {[info exists ::env(FLOW_PORT_SKEW)] && $::env(FLOW_PORT_SKEW) eq "1"} {
   set cts(port_skew_cell) BUFx4_ASAP7_75t_SL
   set cts(port_skew_inputs) {hdr* rw* pass_*}
   set cts(port_skew_macros) {gw_slice}
+  # One buffer drove up to 24 pins at 61 ps of slew at TT, against sign-off's 60
+  set cts(port_skew_max_pins) 12
 }
 set cts(hold_margin) 8
 # Shift hold keeps a margin for the wires here; after routing, a hold-only
