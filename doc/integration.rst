@@ -414,8 +414,10 @@ tape-out.
 What stays open
 ---------------
 
-* Both levels are signed off on runs r15 and t6 (run record "Whole
-  sign-off on t6"), with +2.6 ps of setup and +6.4 ps of hold at the top.
+* Both levels are signed off in release 1.0 (commit 858a7d0), under
+  sign-off's release bars, on the layouts of runs r15 and t6 (run record
+  "Release 1.0"), with +2.6 ps of setup and +6.4 ps of hold at the top. The
+  views of ``make handoff`` at that commit are the ones described here.
 * The slice budgets are those of the plan, and the spine's shares on the
   routed top exceed all of them but that of ``rst_n`` (the table above).
   Flat timing across both levels passes in all three modes at SS and FF on

@@ -221,4 +221,37 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 0
      - 77,218
-     - 10_ir, 13_signoff
+     - 10_ir, 13_signoff, 15_release
+   * - e1
+     - 115c3be, with BUFx4_ASAP7_75t_R as the delay cell
+     - top, 439.78 x 525.96 um
+     - as t6, with PORT_SKEW=1 (input port registers ahead of the mean)
+     - +8.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 71,255
+     - 14_port_skew
+   * - e2
+     - 115c3be
+     - top, 439.78 x 525.96 um
+     - as t6, with PORT_SKEW=1 (input port registers ahead of the mean)
+     - +9.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 72,270
+     - 14_port_skew
+   * - e3
+     - 4a0351d
+     - top, 439.78 x 525.96 um
+     - as e2, with at most 12 clock pins a delay buffer
+     - +10.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 74,874
+     - 14_port_skew
