@@ -385,11 +385,14 @@ legalization, so repeaters on the long wires stay where the placer put them.
 The input port registers are clocked at the tree's balance point, and the
 input delays count from the register at the mean clock arrival, so each
 input path needs hold buffers for the derate on the whole latency. A clock
-plan that moves every other register clock pin, and the slices' clock
-pins, behind one delay buffer on its leaf net puts the input port
-registers up to 34.6 ps ahead of the mean at SS, inside sign-off's 37 ps
-window, and spares about 5,100 of the top's 20,300 hold buffers (run record
-"Input port registers clocked ahead of the mean"). It is built with
+plan moves every other register clock pin, and the slices' clock pins,
+behind delay buffers on their leaf nets, so that the input port registers
+sit ahead of the mean within sign-off's 37 ps window (run record "Input
+port registers clocked ahead of the mean"). One buffer for all the pins of
+a leaf net put them up to 35.8 ps ahead at SS in sign-off's timing and
+spared about 5,100 of the top's 20,300 hold buffers, but up to 24 pins
+behind one buffer broke the clock pin slew limit at TT. With at most 12
+pins a buffer the plan spares about 2,900. It is built with
 ``make PORT_SKEW=1`` and is not yet the default: the release layout is
 built without it.
 

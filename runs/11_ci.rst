@@ -221,3 +221,10 @@ records, the GDS without time stamps and the top's placement timing from
 the extraction rules, passed all 20 steps in 23 minutes 57 seconds
 (1,437 s), alone on the machine. Its longest steps were top_layout
 (813 s), top_function (821 s) and slice_layout (702 s).
+
+A fifth rehearsal, on a clean clone of 55b8010 after release 1.0 and the
+clock plan option (off by default), passed all 20 steps in 19 minutes 40
+seconds (1,180 s), beside one sign-off run of the top's clocks check. Its
+longest steps were top_function (701 s), top_layout (650 s), slice_layout
+(600 s) and top_route (394 s). Its lock check again had no lock folder
+beside the clone.
