@@ -231,3 +231,36 @@ buffer, up to 24 of them, reach 61.0 ps of slew at TT, against sign-off's
 e3 splits the pins that move on a leaf net into groups of at most 12, each
 behind its own buffer (726 buffers for the same 8,144 pins), halving each
 group across its wider side.
+
+Sign-off's slack and clocks on e3
+---------------------------------
+
+``signoff run --only clocks,slack`` on e3, in a folder of its own::
+
+    PASS  slack        54 of 54 items passed, 1992 s
+    PASS  clocks       21 of 21 items passed, 5594 s
+    figures: setup_slack_ns=0.007774 hold_slack_ns=0.005826
+    port_skew/func/SS/core_clk 0.032664 ns (at most 0.037035),
+      u_south3.skid_data[248]$_DFF_P_/CLK at 0.3818, mean 0.4145
+    slew/func/TT 41.846 ps (at most 60), u_north2.skid_data[573]$_DFF_P_/CLK
+
+Setup is +7.8 ps at SS (t6: +2.6 ps) and hold +5.8 ps (t6: +6.4 ps). The
+farthest port register sits 32.7 ps ahead of the mean at SS, and the worst
+clock pin slew at TT is 41.8 ps.
+
+What stands
+-----------
+
+e3 spares 2,900 of t6's 20,308 hold buffers and 2,344 of its cells, gains
+5.2 ps of setup in sign-off's timing, and passes sign-off's slack and clocks
+checks and flat timing in every mode. No whole sign-off has been run on it,
+so it stays an option (``make PORT_SKEW=1``) and the release is built
+without it. e2 spared more (5,138) with the same cell; a delay between e2's
+and e3's, for example 16 pins a buffer or a stronger cell with 24, may keep
+more of that within the slew limit, and was not tried.
+
+The traced estimate on e3 also finds 6,568 to 8,835 hold buffers that
+routed wires no longer need, by path arithmetic with the 8 ps margin: the
+repairs behind the tree and in the shift hold stage choose them on
+estimated wires. No stage removes them yet. The shift hold stage adds 8,755
+buffers in e3 against 6,453 in e2; that difference was not analysed.

@@ -91,8 +91,9 @@ Open:
   sign-off's 37 ps window. Its first layout (e2) spared 5,138 hold buffers
   and passed sign-off's slack (setup +9.8 ps), but broke the clock pin slew
   limit at TT by 0.96 ps on 16 pins; with at most 12 pins a delay buffer
-  (e3) it spares 2,900 and passes flat timing. The plan is not the
-  default, since no whole sign-off has judged it.
+  (e3) it spares 2,900, passes flat timing and passes sign-off's slack
+  (setup +7.8 ps) and clocks checks. The plan is not the default, since no
+  whole sign-off has judged it.
 - The top's placement slack is -43.7 ps against CI's -37 ps bar (listed in
   signoff/pending); the worst paths are the headers into u_slice2, whose
   spine share exceeds the slice's budget. The routed top meets setup and
@@ -103,7 +104,7 @@ Open:
   meet them pin for pin, so the slice is still signed off against the
   plan's budgets. Flat timing across both levels passes.
 - Setup margin at the top is thin in the release: +2.6 ps at SS on the
-  south port registers, which sit behind hold buffers (+9.8 ps in e2).
+  south port registers, which sit behind hold buffers (+7.8 ps in e3).
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
 
@@ -128,5 +129,8 @@ folder elsewhere; everything in it is rebuilt from the committed files.
 
 The integration notes and the test description in doc/ are written for the
 chip team that takes the hand-off views.
+
+`make -n release` is no dry run: make runs the recipe lines that call make
+again, and that one starts the sign-off.
 
 The continuous-integration entry point is `.ci/run`, which calls `make ci`.
