@@ -392,7 +392,8 @@ port registers clocked ahead of the mean"). One buffer for all the pins of
 a leaf net put them up to 35.8 ps ahead at SS in sign-off's timing and
 spared about 5,100 of the top's 20,300 hold buffers, but up to 24 pins
 behind one buffer broke the clock pin slew limit at TT. With at most 12
-pins a buffer the plan spares about 2,900. It is built with
+pins a buffer the plan spares about 2,900 and passes sign-off's slack
+and clocks checks. It is built with
 ``make PORT_SKEW=1`` and is not yet the default: the release layout is
 built without it.
 
