@@ -268,8 +268,9 @@ $(TOP)/floorplan.checked: $(TOP)/check.stamp
 	@touch $@
 
 # Top clock tree, routing and finish, with the slices by their slow and fast views
-# PORT_SKEW=1 clocks the top's input port registers ahead of the others (flow/port_skew.tcl)
-PORT_SKEW ?= 0
+# PORT_SKEW=1 (the default) clocks the top's input port registers ahead of the others
+# (flow/port_skew.tcl); PORT_SKEW=0 builds the tree without it
+PORT_SKEW ?= 1
 TOP_STAGE_ENV = $(FLOW_ENV) FLOW_SETTINGS=flow/top/settings.tcl FLOW_ROUTE_SETTINGS=flow/top/route_settings.tcl \
   FLOW_PORT_SKEW=$(PORT_SKEW) FLOW_FANOUT_HOOK=$(FLOW_FANOUT_HOOK) FLOW_LIBS="$(LIBS) $(VIEWS)/gw_slice_slow.lib" FLOW_FAST_LIBS="$(FAST_LIBS) $(VIEWS)/gw_slice_fast.lib" \
   FLOW_REPORTS=$(TOP)/reports
