@@ -254,4 +254,125 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 0
      - 74,874
-     - 14_port_skew
+     - 14_port_skew, 16_signoff_port_skew
+   * - t7
+     - 77870b3, with the placement and routing changes of the record
+     - top, 439.78 x 525.96 um
+     - routed, repaired (func, then shift hold) and slew ECO; placement -15.4 ps
+     - +21.1
+     - 0
+     - +8.5
+     - not read
+     - not read
+     - 73,614
+     - 17_placement_slack
+   * - t7b
+     - as t7, with the extraction rules in the clock tree stage
+     - top, 439.78 x 525.96 um
+     - routed, repaired and slew ECO; 251 pins over the slew target
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not counted
+     - 17_placement_slack
+   * - t7c
+     - 77870b3, with the region rule of the record alone
+     - top, 439.78 x 525.96 um
+     - routed, repaired and slew ECO; placement -23.9 ps
+     - +11.0
+     - 0
+     - +8.6
+     - not read
+     - 0
+     - 76,188
+     - 17_placement_slack
+   * - s1
+     - 77870b3, with pin budgets (share at the mean + 43.3 ps)
+     - slice, 110.16 x 258.12 um
+     - routed and repaired
+     - -75.8
+     - -9,739
+     - +8.3
+     - not read
+     - not read
+     - not counted
+     - 18_slice_budgets
+   * - s2
+     - 77870b3, with pin budgets (share + 6.3 ps) and output loads
+     - slice, 110.16 x 258.12 um
+     - routed and repaired
+     - -64.7
+     - -6,094
+     - +8.5
+     - not read
+     - not read
+     - not counted
+     - 18_slice_budgets
+   * - s3
+     - as s2, with placement wires from the extraction rules
+     - slice, 110.16 x 258.12 um
+     - routed, repaired and slew ECO
+     - +3.1
+     - 0
+     - +8.1
+     - not read
+     - not read
+     - not counted
+     - 18_slice_budgets
+   * - s4
+     - as s3, with minimum pin budgets as well
+     - slice, 110.16 x 258.12 um
+     - routed, repaired and slew ECO
+     - -6.0
+     - -10.3
+     - +8.1
+     - not read
+     - not read
+     - 48,114
+     - 18_slice_budgets
+   * - t8
+     - as t7, around the slice s4
+     - top, 439.78 x 525.96 um
+     - routed, repaired and slew ECO; placement -56.7 ps
+     - +20.1
+     - 0
+     - +8.4
+     - not read
+     - not read
+     - not counted
+     - 18_slice_budgets
+   * - t8b
+     - 77870b3, around the slice s4
+     - top, 439.78 x 525.96 um
+     - routed, repaired and slew ECO; placement -2.8 ps, 278 pins over the slew target
+     - +10.5
+     - 0
+     - +9.7
+     - not read
+     - not read
+     - 73,588
+     - 18_slice_budgets
+   * - t9
+     - as t8b, with a buffer on each net from a tied slice output
+     - top, 439.78 x 525.96 um
+     - routed, repaired and slew ECO; placement -10.5 ps
+     - +6.1
+     - 0
+     - +8.3
+     - not read
+     - not read
+     - 74,773
+     - 18_slice_budgets
+   * - t10
+     - as t9, with 15 ps of setup margin in the slice's repair on routed wires and 12 ps of hold margin in the top's
+     - both levels
+     - routed, repaired and slew ECO; placement -29.3 ps
+     - -5.5
+     - -5.5
+     - +12.0
+     - not read
+     - not read
+     - not counted
+     - 18_slice_budgets
