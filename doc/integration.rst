@@ -7,8 +7,12 @@ Ermenek-GW is delivered as one hard block, ``ermenek_gw``, of 439.776 by
 the top as one block, connect its signal pins on the edges of the die, and feed its
 supply through the bumps on M9. The slice's views are delivered too, because
 the top's views and flat timing are built from them. The views described here
-come from the routed slice of run r15 and the routed top of run t6; the
-mean clock arrivals below are those of t5.
+come from the routed slice of run r15 and the routed top of run t6, the
+layouts of release 1.0; the mean clock arrivals below are those of t5. The
+flow now builds the top with a clock plan for its input port registers
+(run e3, signed off but not released): its pins, outline, slice views and
+supply are those of t6, and its timing and power figures are in run record
+"Whole sign-off with the clock plan as the default".
 
 Hand-off views
 --------------

@@ -289,12 +289,15 @@ A register-to-register path across the slice boundary has 740.7 - 22 =
 Every minimum delay is 0. At placement the spine's wires to the far slices
 take more than these budgets (about 490 ps to a north slice's header pins,
 run record "Timing at placement"), and the top meets timing because the
-slices' own input paths are short. The routed top of run t5 shows the same.
-The spine's share exceeds every budget but that of ``rst_n``, by up to
-195 ps at ``bist_fail``, and flat timing across both levels still passes.
-The budgets above are still those in force, and the slice as routed would
-not meet budgets taken from those shares (run record "Placement slack, slice
-port budgets and hold buffers at the top", section "Slice port budgets").
+slices' own input paths are short. On e3, the routed top that the flow
+builds, the spine's worst share exceeds every class budget, by 6.9 ps at
+``rst_n`` up to 183.3 ps at ``bist_fail`` (433.3 ps against 250 ps), and
+flat timing across both levels still passes, since the worst share and the
+least room of a class fall on different pins. Budgets set pin by pin from
+those shares with 6.3 ps of margin are met by a slice laid out against them
+(s4), but no top built around that slice passes flat timing yet, so the
+class budgets above stay in force (run record "Slice port budgets from the
+routed top", which gives each class's worst share and the slice's room).
 
 Top floorplan
 -------------
@@ -380,7 +383,10 @@ inverters between the pins and the registers: the south region holds the
 four south port buffers and the pass-through's south stage, the north region
 the four north port buffers and its north stage, and a middle region its
 middle stage. Repair buffers are released from the regions before
-legalization, so repeaters on the long wires stay where the placer put them.
+legalization, so repeaters on the long wires stay where the placer put them;
+those that the repair put inside a region are then pushed out of it, which
+costs the header paths at placement (run record "Placement slack at the
+top, at its cause").
 
 The input port registers are clocked at the tree's balance point, and the
 input delays count from the register at the mean clock arrival, so each
@@ -392,10 +398,10 @@ port registers clocked ahead of the mean"). One buffer for all the pins of
 a leaf net put them up to 35.8 ps ahead at SS in sign-off's timing and
 spared about 5,100 of the top's 20,300 hold buffers, but up to 24 pins
 behind one buffer broke the clock pin slew limit at TT. With at most 12
-pins a buffer the plan spares about 2,900 and passes sign-off's slack
-and clocks checks. It is built with
-``make PORT_SKEW=1`` and is not yet the default: the release layout is
-built without it.
+pins a buffer the plan spares about 2,900, and its layout (e3) passes the
+whole sign-off at both levels (run record "Whole sign-off with the clock
+plan as the default"). The flow builds it by default; ``make PORT_SKEW=0``
+builds the top without it, as in release 1.0.
 
 The top routes signals on M2 to M7. Routing blockages on M1 to M6 cover
 every slice except a 1 um strip along its pin edge, so only M7 crosses a

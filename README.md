@@ -21,17 +21,18 @@ and read back every hand-off view (run record "Release 1.0"). The release
 layouts are those of runs r15 (slice) and t6 (top), byte for byte. The RTL
 is frozen at commit ef01f40 (implementation plan, section RTL freeze).
 
-The commits after the release add, as an option, a clock plan for the top's
-input port registers (`make PORT_SKEW=1`, run record "Input port registers
-clocked ahead of the mean"). Without the option the flow builds the release
-layout: at 115c3be the final DEF and GDS of both levels had the same
-SHA-256 as the release build's. Tools and their versions are in
-tools/README.rst.
+Since commit 77870b3 the flow builds the top with a clock plan for its
+input port registers by default (run record "Input port registers clocked
+ahead of the mean"). Its layout, e3, passed the whole sign-off at both
+levels from a clean checkout of that commit, with the own checks and both
+simulations (run record "Whole sign-off with the clock plan as the
+default"); it is not a release. `make PORT_SKEW=0` builds the layout of
+release 1.0. Tools and their versions are in tools/README.rst.
 
 ## Targets and results
 
-Every figure comes from the release run at 858a7d0 (layouts r15 and t6),
-unless the row says otherwise. Every figure that rests on the SRAMs'
+Every figure comes from the whole sign-off at 77870b3 (layouts r15 and e3),
+unless the row says otherwise; run record "Release 1.0" gives the release's. Every figure that rests on the SRAMs'
 typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
@@ -41,16 +42,17 @@ typical-only views is an estimate.
 | MBIST run | under 50,000 cycles | 5,162 | sign-off bench, `mbist` | met |
 | Slice setup, SS, all modes | 0 ps | +13.7 ps | sign-off slack, slice | met |
 | Slice hold, SS and FF, all modes | 0 ps | +7.0 ps | sign-off slack, slice | met |
-| Top setup and hold, SS and FF, all modes | 0 ps | setup +2.6 ps, hold +6.4 ps | sign-off slack (54 of 54), top | met |
-| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps | setup +2.7 ps, hold +8.4 ps at worst | own checks, flat timing | met |
+| Top setup and hold, SS and FF, all modes | 0 ps | setup +7.8 ps, hold +5.8 ps | sign-off slack (54 of 54), top | met |
+| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps | setup +11.3 ps, hold +8.5 ps at worst | own checks, flat timing | met |
 | Slice utilization | 63% | 65.2% after routing (placement at 56.5%) | own checks | met within the check's 62 to 69% |
-| SLVT share | at most 28% of cells | slice 8.8%, top 12.4% | own checks | met |
-| Static IR drop, top alone, per rail | 2% | VDD 1.49%, VSS 1.35%, with each slice's 85.16 mW counted | sign-off ir, top | met |
-| Static IR drop, slice + top, per rail | 3% | VDD 2.08%, VSS 1.92% | own checks | met |
+| SLVT share | at most 28% of cells | slice 8.8%, top 13.3% | own checks | met |
+| Static IR drop, top alone, per rail | 2% | VDD 1.68%, VSS 1.52%, with each slice's 85.16 mW counted | sign-off ir, top | met |
+| Static IR drop, slice + top, per rail | 3% | VDD 2.26%, VSS 2.08% | own checks | met |
 | Scan chains | at most 1,500 flops | slice 838, spine 1,149 | own checks, scan-sim | met |
-| Chip cells as placed | about 310,000 | 270,070 standard cells (top 77,218, each slice 48,213) and 48 SRAMs (G = 8) | sign-off placed cells | below; G kept at 8 (record "Choice of G from the first placements") |
-| Power, typical corner, workload | none | 368.5 mW (each slice 85.16 mW) | sign-off power, top | estimate (SRAM views) |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS, top PASS, both with `--release` | `make release` at 858a7d0, clean checkout | met |
+| Chip cells as placed | about 310,000 | 267,726 standard cells (top 74,874, each slice 48,213) and 48 SRAMs (G = 8) | sign-off placed cells | below; G kept at 8 (record "Choice of G from the first placements") |
+| Power, typical corner, workload | none | 368.9 mW (each slice 85.16 mW) | sign-off power, top | estimate (SRAM views) |
+| Hold buffers at the top | none | 17,408 (release 1.0: 20,308) | flow's count | explained by class (run records "Input port registers clocked ahead of the mean" and "Whole sign-off with the clock plan as the default") |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS, top PASS | `make signoff` at 77870b3, clean checkout; release 1.0 passed with `--release` at 858a7d0 | met |
 
 ## What is closed and what is open
 
@@ -79,32 +81,34 @@ Closed:
 - CI runs in about half an hour (1,437 s on a clean clone of f02a0c5,
   run record "CI in about half an hour"). Sign-off's slack, constraint
   audits and routing check of the routed top stay in `make signoff`.
+- The top's hold buffers, by the clock plan that puts the input port
+  registers ahead of the mean within sign-off's 37 ps window: 17,408
+  against the release's 20,308, with setup at SS going from +2.6 ps to
+  +7.8 ps. It is the default since 77870b3, and `make signoff` from a clean
+  checkout of that commit passed at both levels (run record "Whole sign-off
+  with the clock plan as the default"). The buffers that remain are
+  explained by class in run record "Input port registers clocked ahead of
+  the mean".
 
 Open:
 
-- The top's hold buffers. The release top carries 20,308, of which 11,885
-  sit between input ports and their registers. The input delays count from
-  a register at the mean clock arrival, at its early arrival, while each
-  input port register captures at its late one, so the derate on the whole
-  latency asks for hold buffers on every input path. The clock plan of
-  `make PORT_SKEW=1` puts the input port registers ahead of the mean within
-  sign-off's 37 ps window. Its first layout (e2) spared 5,138 hold buffers
-  and passed sign-off's slack (setup +9.8 ps), but broke the clock pin slew
-  limit at TT by 0.96 ps on 16 pins; with at most 12 pins a delay buffer
-  (e3) it spares 2,900, passes flat timing and passes sign-off's slack
-  (setup +7.8 ps) and clocks checks. The plan is not the default, since no
-  whole sign-off has judged it.
 - The top's placement slack is -43.7 ps against CI's -37 ps bar (listed in
-  signoff/pending); the worst paths are the headers into u_slice2, whose
-  spine share exceeds the slice's budget. The routed top meets setup and
-  hold.
-- The slice port budgets are not re-derived. The spine's share measured on
-  t5 exceeds every budget but `rst_n`'s, by up to 195 ps; budgets that
-  cover it are given in doc/integration.rst, but the routed slice does not
-  meet them pin for pin, so the slice is still signed off against the
-  plan's budgets. Flat timing across both levels passes.
-- Setup margin at the top is thin in the release: +2.6 ps at SS on the
-  south port registers, which sit behind hold buffers (+7.8 ps in e3).
+  signoff/pending). Three causes were found: the slice's header paths leave
+  the spine too little room at the north slices' pins, the placement repair
+  prices wires without the detours round the slices, and legalization
+  pushes repair cells out of the port regions. Each fix meets the bar at
+  placement, but no routed top built with one passes flat timing yet, so
+  the flow keeps its placement as it was (run record "Placement slack at
+  the top, at its cause").
+- The slice port budgets are not re-derived in the signed-off design. The
+  spine's share on e3 exceeds every class budget, by up to 183.3 ps at
+  `bist_fail`. A slice laid out against budgets set pin by pin from those
+  shares passes sign-off's slack and constraint checks (s4), and the top
+  built around it meets the placement bar, but misses flat timing by 2.1 ps
+  inside the slices and by 2.8 ps of shift hold (t9), so the slice is still
+  signed off against the plan's class budgets (run record "Slice port
+  budgets from the routed top").
+- Setup margin at the top is +7.8 ps at SS in sign-off.
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
 
@@ -120,7 +124,7 @@ folder elsewhere; everything in it is rebuilt from the committed files.
 | `make ci` | the test command: lock, design, bench, mutants and coverage at each level, both levels through detailed routing, the floorplan checks, placement slack and the early sign-off check of each level, sign-off's layout, constraint and slack checks of the slice, sign-off's placement, macro and grid checks of the top, the routing check of each level, flat timing of both levels in every mode at SS and FF, and the equivalence proofs of the routed netlists (about half an hour, run record "CI in about half an hour") |
 | `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own checks (`own-checks`, `scan-sim`, `reset-sim`) |
 | `make release` | as `make signoff`, with each level's run under sign-off's release bars (every check, nothing open), then `make handoff` (about 3 hours) |
-| `make PORT_SKEW=1 ...` | builds the top with the clock plan for its input port registers (not the default) |
+| `make PORT_SKEW=0 ...` | builds the top without the clock plan for its input port registers, as in release 1.0 |
 | `make own-checks` | utilization, SLVT share, the sum of both levels' IR drop, scan chains, flat timing and the routing check of each level; `make own-checks-broken` shows each one failing on a bad input |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations; their `-broken` targets fail on purpose |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, abstract, Liberty and SPEF for each corner, netlist, one SDC for each mode), each read back into the tool that uses it; `make handoff-broken` shows the read-back failing on a broken copy of each view |
