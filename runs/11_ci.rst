@@ -228,3 +228,10 @@ seconds (1,180 s), beside one sign-off run of the top's clocks check. Its
 longest steps were top_function (701 s), top_layout (650 s), slice_layout
 (600 s) and top_route (394 s). Its lock check again had no lock folder
 beside the clone.
+
+A sixth rehearsal, on a clean clone of df75a60 with the clock plan as the
+default and an empty home folder, passed all 20 steps in 19 minutes 57
+seconds (1,197 s), alone on the machine; the largest process held 8.9 GB.
+Its longest steps were top_function (729 s), top_layout (680 s),
+slice_layout (625 s) and top_route (360 s). Its lock check compared the
+project with the locked files.

@@ -78,7 +78,7 @@ Closed:
 - The hand-off views of both levels (`make handoff`), each read back into
   the tool that uses it, the integration notes (doc/integration.rst) and
   the test description (doc/test.rst).
-- CI runs in about half an hour (1,437 s on a clean clone of f02a0c5,
+- CI runs in about twenty minutes (1,197 s on a clean clone of df75a60,
   run record "CI in about half an hour"). Sign-off's slack, constraint
   audits and routing check of the routed top stay in `make signoff`.
 - The top's hold buffers, by the clock plan that puts the input port
