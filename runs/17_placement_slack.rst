@@ -164,6 +164,7 @@ Outcome
 All three causes are real, and each fix works at placement. None of the routed
 layouts is as good as e3, the layout that the flow builds, so the
 flow keeps its placement stage as it was, and both placement slack rows
-stay in signoff/pending with the causes above. The nearest to a layout
-that meets the bar and passes everything else is t9, with the slice s4; its
-remaining misses are in that record.
+stay in signoff/pending with the causes above. The first layout that
+meets the bar and passes flat timing is t11, with the slice s4 and its
+ECO; no whole sign-off has judged it yet (run record "Slice port budgets
+from the routed top").

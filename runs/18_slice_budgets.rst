@@ -198,7 +198,20 @@ and mbist at SS, as in t8b, and by 2.8 ps of hold in shift at FF, from
 the reference that flat timing counts the input from. t10 added 5 ps to
 the slice's setup margin on routed wires and 4 ps to the top's hold margin,
 for those two misses; the slice's repair then ended at -5.5 ps and flat
-timing at -54.0 ps, so t9 stays the nearest layout.
+timing at -54.0 ps.
+
+t11 is t9 with two scripted changes instead. The slice's slew ECO stage
+(``flow/eco_slew.tcl``) now also moves each cell on the worst path to an
+endpoint with less than ``route(eco_setup_margin)`` of setup slack, 8 ps for
+the slice, to the next faster flavour: 368 cells in three rounds, with no
+cell moved and no wire changed. The top's repairs on routed wires keep
+12 ps of hold, against the 11 ps by which flat timing's reference follows
+the spine's. The top's placement reads -3.8 ps, and flat timing passes in
+every mode and corner: func and mbist +8.1 ps setup at SS and +4.8 ps hold
+at FF, shift +3.1 ps hold at FF. The slew ECO leaves 7 pins over the target,
+all on AHB read data and scan outputs. The top holds 72,867 cells with
+15,422 hold buffers, and the slice 48,114 cells with 5,144 hold buffers.
+No whole sign-off of t11 is in this record.
 
 Outcome
 -------
@@ -208,9 +221,8 @@ constraint checks, with 1.3 ps of setup and 2.0 ps of hold to spare, and
 the top built around it meets the placement bar with 34 ps to spare. The
 margin of 6.3 ps covers only the difference between the two extractions:
 the shares moved by up to 37 ps between t6 and e3, so these budgets hold for
-e3's layout and would need deriving again after the top changes. No top
-built around s4 passes flat timing (t9 misses by 2.1 ps inside the slices
-and by 2.8 ps of shift hold), and no whole sign-off has judged one, so the slice stays at r15 with the plan's class budgets, and
-this class stays open. The nearest layout is t9; what it lacks is
-a few ps in the slice's own paths, which a larger repair margin did not
-give (t10).
+e3's layout and would need deriving again after the top changes. The
+first top built around s4 that passes flat timing is t11, with the slice's
+ECO; no whole sign-off has judged it, so the slice stays at r15 with the
+plan's class budgets, and this class stays open. The next step is the whole sign-off of t11 at
+both levels.

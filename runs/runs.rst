@@ -376,3 +376,14 @@ the SRAMs' typical-only views are estimates.
      - not read
      - not counted
      - 18_slice_budgets
+   * - t11
+     - as t9, with the slice's setup ECO by threshold voltage (8 ps) and 12 ps of hold margin in the top's repairs on routed wires
+     - both levels
+     - routed, repaired and ECO; placement -3.8 ps; flat timing passes
+     - +11.1
+     - 0
+     - +12.2
+     - not read
+     - not read
+     - 72,867
+     - 18_slice_budgets

@@ -97,17 +97,18 @@ Open:
   the spine too little room at the north slices' pins, the placement repair
   prices wires without the detours round the slices, and legalization
   pushes repair cells out of the port regions. Each fix meets the bar at
-  placement, but no routed top built with one passes flat timing yet, so
-  the flow keeps its placement as it was (run record "Placement slack at
-  the top, at its cause").
+  placement; the first routed top that also passes flat timing is t11,
+  below, so the flow keeps its placement as it was until a whole sign-off
+  judges t11 (run record "Placement slack at the top, at its cause").
 - The slice port budgets are not re-derived in the signed-off design. The
   spine's share on e3 exceeds every class budget, by up to 183.3 ps at
   `bist_fail`. A slice laid out against budgets set pin by pin from those
-  shares passes sign-off's slack and constraint checks (s4), and the top
-  built around it meets the placement bar, but misses flat timing by 2.1 ps
-  inside the slices and by 2.8 ps of shift hold (t9), so the slice is still
-  signed off against the plan's class budgets (run record "Slice port
-  budgets from the routed top").
+  shares passes sign-off's slack and constraint checks (s4). With a setup
+  ECO by threshold voltage in the slice, the top built around it (t11)
+  meets the placement bar (-3.8 ps) and passes flat timing in every mode
+  and corner, with 15,422 hold buffers. No whole sign-off has judged t11,
+  so the flow still builds r15 and e3 (run record "Slice port budgets from
+  the routed top").
 - Setup margin at the top is +7.8 ps at SS in sign-off.
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
