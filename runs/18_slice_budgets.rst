@@ -211,7 +211,26 @@ every mode and corner: func and mbist +8.1 ps setup at SS and +4.8 ps hold
 at FF, shift +3.1 ps hold at FF. The slew ECO leaves 7 pins over the target,
 all on AHB read data and scan outputs. The top holds 72,867 cells with
 15,422 hold buffers, and the slice 48,114 cells with 5,144 hold buffers.
-No whole sign-off of t11 is in this record.
+
+``make signoff`` on a clean clone of t11 failed at the slice after 660 s:
+27 checks passed, among them slack (setup +9.4 ps, hold +2.0 ps), sdc,
+clocks and constrained, and two failed::
+
+    FAIL  electrical   16 of 19 items passed, 157 s
+          fail slew/func/SS: 2 pins over; worst load_slew20471/A 0.3287 ns
+          (at most 0.32), load_slew20470/A 0.3265 ns (at most 0.32)
+    FAIL  record       17 of 18 items passed, 0 s
+          fail wire_length_um: 6.1281e+05, recorded as 5.9344e+05
+          (within 1.19e+04)
+
+The two pins lie on the slice's scan enable tree, which case analysis holds
+constant in func and mbist. The repairs leave the nets of a port under case
+analysis unbuffered unless told to (``repair_design -case_ports``), so the
+tree keeps the buffers that placement gave it, and the slew ECO can only
+move drivers to a faster flavour: 24 pins stayed over its 250 ps target,
+the worst at 338.8 ps in the flow's timing, where r15 left 9. The record
+check compares with the csv of r15, which a new layout replaces
+(``signoff run --record``). The top's run was stopped with the session.
 
 Outcome
 -------
@@ -223,6 +242,9 @@ margin of 6.3 ps covers only the difference between the two extractions:
 the shares moved by up to 37 ps between t6 and e3, so these budgets hold for
 e3's layout and would need deriving again after the top changes. The
 first top built around s4 that passes flat timing is t11, with the slice's
-ECO; no whole sign-off has judged it, so the slice stays at r15 with the
-plan's class budgets, and this class stays open. The next step is the whole sign-off of t11 at
-both levels.
+ECO; its slice failed sign-off's slew limit on two pins of the scan enable
+tree, so the slice stays at r15 with the plan's class budgets, and this
+class stays open. The next steps are ``-case_ports`` in the repair of the
+slice's clock tree stage, so that the scan enable tree is buffered for its
+loads, a csv written from the new layouts, and the whole sign-off of both
+levels.

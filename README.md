@@ -106,9 +106,10 @@ Open:
   shares passes sign-off's slack and constraint checks (s4). With a setup
   ECO by threshold voltage in the slice, the top built around it (t11)
   meets the placement bar (-3.8 ps) and passes flat timing in every mode
-  and corner, with 15,422 hold buffers. No whole sign-off has judged t11,
-  so the flow still builds r15 and e3 (run record "Slice port budgets from
-  the routed top").
+  and corner, with 15,422 hold buffers. The whole sign-off of t11 failed at
+  the slice on two pins of the scan enable tree (328.7 ps of slew against
+  320 ps), so the flow still builds r15 and e3 (run record "Slice port
+  budgets from the routed top").
 - Setup margin at the top is +7.8 ps at SS in sign-off.
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
