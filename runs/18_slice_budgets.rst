@@ -244,7 +244,9 @@ e3's layout and would need deriving again after the top changes. The
 first top built around s4 that passes flat timing is t11, with the slice's
 ECO; its slice failed sign-off's slew limit on two pins of the scan enable
 tree, so the slice stays at r15 with the plan's class budgets, and this
-class stays open. The next steps are ``-case_ports`` in the repair of the
-slice's clock tree stage, so that the scan enable tree is buffered for its
-loads, a csv written from the new layouts, and the whole sign-off of both
-levels.
+class stays open. ``repair_design -case_ports`` in the slice's clock tree
+stage was tried on t11 and left the same 24 pins over the target: it
+buffers the port's own net, not the tree behind the port's buffer. The
+next steps are a design repair of the scan enable tree with the port free
+of its case analysis, a csv written from the new layouts, and the whole
+sign-off of both levels.
