@@ -166,5 +166,5 @@ layouts is as good as e3, the layout that the flow builds, so the
 flow keeps its placement stage as it was, and both placement slack rows
 stay in signoff/pending with the causes above. The first layout that
 meets the bar and passes flat timing is t11, with the slice s4 and its
-ECO; no whole sign-off has judged it yet (run record "Slice port budgets
-from the routed top").
+ECO; its slice failed sign-off's slew limit on two pins (run record "Slice
+port budgets from the routed top").

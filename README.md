@@ -32,8 +32,9 @@ release 1.0. Tools and their versions are in tools/README.rst.
 ## Targets and results
 
 Every figure comes from the whole sign-off at 77870b3 (layouts r15 and e3),
-unless the row says otherwise; run record "Release 1.0" gives the release's. Every figure that rests on the SRAMs'
-typical-only views is an estimate.
+unless the row says otherwise; run record "Release 1.0" gives the
+release's. Every figure that rests on the SRAMs' typical-only views is an
+estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -97,9 +98,9 @@ Open:
   the spine too little room at the north slices' pins, the placement repair
   prices wires without the detours round the slices, and legalization
   pushes repair cells out of the port regions. Each fix meets the bar at
-  placement; the first routed top that also passes flat timing is t11,
-  below, so the flow keeps its placement as it was until a whole sign-off
-  judges t11 (run record "Placement slack at the top, at its cause").
+  placement. The first routed top that also passes flat timing is t11,
+  below, whose slice failed sign-off, so the flow keeps its placement as it
+  was (run record "Placement slack at the top, at its cause").
 - The slice port budgets are not re-derived in the signed-off design. The
   spine's share on e3 exceeds every class budget, by up to 183.3 ps at
   `bist_fail`. A slice laid out against budgets set pin by pin from those
