@@ -246,7 +246,10 @@ ECO; its slice failed sign-off's slew limit on two pins of the scan enable
 tree, so the slice stays at r15 with the plan's class budgets, and this
 class stays open. ``repair_design -case_ports`` in the slice's clock tree
 stage was tried on t11 and left the same 24 pins over the target: it
-buffers the port's own net, not the tree behind the port's buffer. The
-next steps are a design repair of the scan enable tree with the port free
-of its case analysis, a csv written from the new layouts, and the whole
-sign-off of both levels.
+buffers the port's own net, not the tree behind the port's buffer. A
+design repair in that stage with the scan enable free of its case analysis
+left 20 pins over the target, the worst at 349.3 ps: the slews that fail
+come after routing, where the repair on routed wires still holds the scan
+enable constant. The next steps are a slew repair of that tree on routed
+wires, a csv written from the new layouts, and the whole sign-off of both
+levels.
