@@ -230,7 +230,15 @@ tree keeps the buffers that placement gave it, and the slew ECO can only
 move drivers to a faster flavour: 24 pins stayed over its 250 ps target,
 the worst at 338.8 ps in the flow's timing, where r15 left 9. The record
 check compares with the csv of r15, which a new layout replaces
-(``signoff run --record``). The top's run was stopped with the session.
+(``signoff run --record``).
+
+The top's run of the same sign-off went on against t11's top. Before the
+session ended it, these checks had passed: placement, drc, lvs, grid,
+crossings, macros, parasitics, electrical, slack and corners, with setup
++21.1 ps at SS and hold +10.4 ps at FF (e3: +7.8 ps and +5.8 ps), besides
+the checks of the bench, equivalence and design. Power, ir, clocks, sdc,
+constrained, exceptions, routing and the rest had not ended, and the
+levels check would fail on the slice's verdict.
 
 Outcome
 -------
