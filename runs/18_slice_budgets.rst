@@ -232,8 +232,8 @@ the worst at 338.8 ps in the flow's timing, where r15 left 9. The record
 check compares with the csv of r15, which a new layout replaces
 (``signoff run --record``).
 
-The top's run of the same sign-off went on against t11's top. Before the
-session ended it, these checks had passed: placement, drc, lvs, grid,
+The top's run of the same sign-off went on against t11's top, and was
+stopped before it ended. By then these checks had passed: placement, drc, lvs, grid,
 crossings, macros, parasitics, electrical, slack and corners, with setup
 +21.1 ps at SS and hold +10.4 ps at FF (e3: +7.8 ps and +5.8 ps), besides
 the checks of the bench, equivalence and design. Power, ir, clocks, sdc,
