@@ -75,7 +75,7 @@ FLOW_ENV = FLOW_LEFS="$(LEFS)" FLOW_LIBS="$(LIBS)" FLOW_DONT_USE="$(PNR_DONT_USE
   FLOW_SETTINGS=flow/gw_slice.settings.tcl
 
 # Slice synthesis
-SLICE_SDC := constraints/gw_slice.func.sdc constraints/gw_slice.common.sdc constraints/gw_slice.core.sdc
+SLICE_SDC := constraints/gw_slice.func.sdc constraints/gw_slice.common.sdc constraints/gw_slice.core.sdc constraints/gw_slice.budgets.sdc constraints/gw_slice.loads.sdc
 $(SLICE)/synth.stamp: FORCE
 	$(call stamp,$@,$(RTL) $(SYNTH_SCRIPT) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
 $(SLICE)/synth.v: $(SLICE)/synth.stamp
@@ -99,11 +99,11 @@ $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
 # Slice placement: first placement, scan chains, timing-driven placement and repair
 SLICE_PLACE := flow/slice_place.tcl flow/scan_stitch.tcl flow/keep_port_buffers.tcl flow/read_kit.tcl flow/gw_slice.settings.tcl
 $(SLICE)/place.stamp: $(SLICE)/floorplan.odb FORCE
-	$(call stamp,$@,$(SLICE)/floorplan.odb $(SLICE_PLACE) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+	$(call stamp,$@,$(SLICE)/floorplan.odb $(SLICE_PLACE) $(FLOW_ESTIMATE_HOOK) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
 $(SLICE)/placed.odb: $(SLICE)/place.stamp
 	@echo "Placing gw_slice"
 	$(FLOW_ENV) FLOW_INPUT=$(SLICE)/floorplan.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ \
-	  FLOW_DEF=$(SLICE)/placed.def FLOW_CHAINS=$(SLICE)/scan_chains.txt \
+	  FLOW_DEF=$(SLICE)/placed.def FLOW_CHAINS=$(SLICE)/scan_chains.txt FLOW_ESTIMATE_HOOK=$(FLOW_ESTIMATE_HOOK) \
 	  $(PNR_RUN) flow/slice_place.tcl > $(SLICE)/logs/place.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/place.log; exit 1; }
 $(SLICE)/placed.def $(SLICE)/scan_chains.txt: $(SLICE)/placed.odb ;

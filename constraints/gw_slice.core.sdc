@@ -35,6 +35,10 @@ set_output_delay {*}$outside -min 0 $middle_out
 set_input_delay {*}$outside -max 200 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
+# Each pin's budget from the spine's share on the routed top, at least the
+# class's budget above (plan, section Slice port budgets)
+source [file join [file dirname [info script]] gw_slice.budgets.sdc]
+
 # Scan chain ends. With scan_en held low no flop takes its scan input, so the chain
 # ends carry no data in these modes. Bound their wires to one core period, as for an
 # asynchronous port, and leave hold unchecked.

@@ -6,6 +6,8 @@ read_db $::env(FLOW_INPUT)
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+# Price the wires from the extraction rules, as extraction will
+source $::env(FLOW_ESTIMATE_HOOK)
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 
@@ -19,10 +21,14 @@ source [file join [file dirname [info script]] keep_port_buffers.tcl]
 
 # Place again, driven by timing, with the chains in
 global_placement -timing_driven -incremental -density $place(density)
+# The timing-driven placement leaves the estimate on the kit's values: set the rules again
+source $::env(FLOW_ESTIMATE_HOOK)
 estimate_parasitics -placement
 repair_design
 
 # Repair setup on the placement, then legalize what the repair moved
+source $::env(FLOW_ESTIMATE_HOOK)
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_margin) -max_passes $place(repair_passes)
 detailed_placement
 check_placement

@@ -27,31 +27,68 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# Port budgets of the slice, derived in the plan from the spine's wiring
+# Port budgets of the slice, for each class the loosest bounds of its pins'
+# budgets, which constraints/gw_slice.budgets.sdc sets pin by pin from the
+# spine's share on the routed top (plan, section Slice port budgets)
 [[timing.port]]
-name = ["hdr_valid", "hdr_last", "hdr_data*", "rw_ready"]
+name = "hdr_data*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.300]
+input_ns = [0.095, 0.300]
 
 [[timing.port]]
-name = ["hdr_ready", "rw_valid", "rw_data*", "rw_punt", "rw_reason*", "rw_strip*"]
+name = ["hdr_valid", "hdr_last"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.400]
+input_ns = [0.050, 0.315]
 
 [[timing.port]]
-name = ["tbl_valid", "tbl_beat*", "tbl_target*", "tbl_index*", "tbl_data*", "mbist_mode", "bist_sel", "bist_clear", "bist_valid", "bist_write", "bist_addr*", "bist_value", "bist_checker"]
+name = "rw_ready"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.220]
+input_ns = [0.060, 0.300]
 
 [[timing.port]]
-name = ["tbl_ready", "bist_idle", "bist_fail*"]
+name = "rw_data*"
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.250]
+output_ns = [0.095, 0.400]
+
+[[timing.port]]
+name = ["rw_valid", "rw_punt", "rw_reason*", "rw_strip*"]
+modes = ["func", "mbist"]
+output_ns = [0.095, 0.400]
+
+[[timing.port]]
+name = "hdr_ready"
+modes = ["func", "mbist"]
+output_ns = [0.060, 0.430]
+
+[[timing.port]]
+name = ["tbl_valid", "tbl_beat*", "tbl_target*", "tbl_index*", "tbl_data*"]
+modes = ["func", "mbist"]
+input_ns = [0.080, 0.225]
+
+[[timing.port]]
+name = ["bist_sel", "bist_clear", "bist_valid", "bist_write", "bist_addr*", "bist_value", "bist_checker"]
+modes = ["func", "mbist"]
+input_ns = [0.065, 0.250]
+
+[[timing.port]]
+name = "mbist_mode"
+modes = ["func", "mbist"]
+input_ns = [0.040, 0.300]
+
+[[timing.port]]
+name = "tbl_ready"
+modes = ["func", "mbist"]
+output_ns = [0.010, 0.350]
+
+[[timing.port]]
+name = ["bist_idle", "bist_fail*"]
+modes = ["func", "mbist"]
+output_ns = [0.090, 0.250]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.200]
+input_ns = [0.025, 0.215]
 
 [[timing.port]]
 name = "*"
@@ -62,7 +99,8 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
+# The least load that an output drives at the top (constraints/gw_slice.loads.sdc)
+load_ff = 1
 
 [[inserted]]
 hold = { scan_en = 0 }
