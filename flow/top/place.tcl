@@ -22,6 +22,28 @@ foreach group [$block getGroups] {
 # Buffer the ports
 buffer_ports -buffer_cell $place(port_buffer)
 
+# Give every net from a slice output without a timing arc (a bit that the
+# slice ties) a buffer at the pin. The view gives such a pin no drive, so no
+# repair times its net, and a long one reached 520.9 ps of slew (run t8b).
+set tied 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins [$inst getName]/*] {
+    if {[get_property $pin direction] ne "output" || [llength [get_timing_edges -to $pin]] > 0} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} {
+      continue
+    }
+    insert_buffer -net $net -buffer_cell $place(port_buffer) -buffer_name tied_buffer
+    incr tied
+  }
+}
+puts "place: buffered $tied nets from tied slice outputs"
+
 # Place once to find where the flops lie, then stitch the chains
 global_placement -density $place(density)
 source [file join [file dirname [info script]] scan_stitch.tcl]
