@@ -123,5 +123,50 @@ foreach pin [lrange $left 0 19] {
   puts "eco: over: $pin"
 }
 
+# Setup by threshold voltage: where route(eco_setup_margin) is set, each cell
+# on the worst path to an endpoint with less setup slack than that margin, in
+# the mode's own constraints, moves to the next faster flavour. No cell moves
+# and no wire changes.
+if {[info exists route(eco_setup_margin)]} {
+  read_sdc $::env(FLOW_SDC)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set vt_swapped 0
+  for {set round 1} {$round <= 5} {incr round} {
+    set cells [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $route(eco_setup_margin)] {
+      foreach point [get_property $path_end points] {
+        set name [get_full_name [get_property $point pin]]
+        set slash [string last / $name]
+        if {$slash > 0} {
+          dict set cells [string range $name 0 [expr {$slash - 1}]] 1
+        }
+      }
+    }
+    set changed 0
+    foreach cell [dict keys $cells] {
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t)(_R|_L)$} $master -> stem flavour]} {
+        continue
+      }
+      set target $stem[dict get $faster $flavour]
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      incr changed
+    }
+    puts "eco: setup round $round: [dict size $cells] cells on paths under $route(eco_setup_margin) ps, $changed swapped"
+    incr vt_swapped $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "eco: setup: $vt_swapped cells swapped, worst setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+}
+
 check_placement
 write_db $::env(FLOW_OUTPUT)

@@ -29,6 +29,9 @@ set route(top_layer) M6
 set route(adjustments) {M2 0.35 M3 0.2 M4-M6 0.15}
 set route(congestion_iterations) 50
 set route(setup_margin) 10
+# Flat timing reads the slice's own paths up to 3.4 ps worse than the slice's
+# sign-off (runs s4 and t8b): the ECO moves cells of paths under 8 ps to a faster flavour
+set route(eco_setup_margin) 8
 # Flat timing reads hold inside the slice a few ps worse than the slice alone.
 set route(hold_margin) 8
 set route(repair_rounds) 3

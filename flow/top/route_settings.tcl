@@ -40,7 +40,10 @@ set route(top_layer) M7
 set route(adjustments) {M2 0.5 M3 0.3 M4-M7 0.2}
 set route(congestion_iterations) 50
 set route(setup_margin) 10
-set route(hold_margin) 8
+# Flat timing counts the chip's input budgets from the mean over every
+# register, the slices' too, about 11 ps after the spine's own (runs t7 and
+# t9), so the repairs on routed wires keep 12 ps of hold
+set route(hold_margin) 12
 set route(repair_rounds) 3
 # Sign-off read 490 ps on a long net that the repair on routed wires took to
 # be within the library's 320 ps, so the repairs aim lower
