@@ -25,6 +25,9 @@ FLOW_REPAIR_HOOK := tools/hooks/repair_routed.tcl
 # The same repair for hold alone, which the top's shift repair sources
 FLOW_HOLD_REPAIR_HOOK := tools/hooks/repair_routed_hold.tcl
 
+# The same repair for slew and capacitance alone, which the slice's scan enable repair sources
+FLOW_DESIGN_REPAIR_HOOK := tools/hooks/repair_routed_design.tcl
+
 # Wire estimates from the extraction rules, for timing a placed level as the routed wires will time
 FLOW_ESTIMATE_HOOK := tools/hooks/estimate_rules.tcl
 # The registers that ports reach, by the layout tool's fan-out walk (clock plan of the top)
