@@ -9,7 +9,7 @@ SLICE := $(BUILD)/gw_slice
 TOP := $(BUILD)/ermenek_gw
 VIEWS := $(SLICE)/views
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-eco slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-eco top-finish slice-gds top-gds \
+.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-scan-repair slice-eco slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-eco top-finish slice-gds top-gds \
   check-floorplan check-floorplan-top pictures drop-maps signoff-csv handoff signoff release ci clean FORCE
 all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
@@ -20,6 +20,7 @@ slice-timing: $(SLICE)/timing.func.txt $(SLICE)/timing.mbist.txt
 slice-cts: $(SLICE)/cts.odb
 slice-route: $(SLICE)/routed.odb
 slice-repair: $(SLICE)/repaired.odb
+slice-scan-repair: $(SLICE)/scan_repaired.odb
 slice-eco: $(SLICE)/eco.odb
 slice-finish: $(SLICE)/final.odb
 top-synth: $(TOP)/synth.v
@@ -164,12 +165,26 @@ $(SLICE)/repaired.odb: $(SLICE)/repair.stamp
 	  $(PNR_RUN) flow/route_repair.tcl > $(SLICE)/logs/repair.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/repair.log; exit 1; }
 
+# Slew and capacitance of the scan enable's tree on routed wires. The
+# functional modes hold scan_en constant, so their repairs leave its tree
+# unrepaired; here the shift constraints, with scan_en released, time it.
+# On run t11 two of its pins came out at 328.7 and 326.5 ps against 320 ps.
+SLICE_SCAN_REPAIR := flow/route_repair.tcl $(FLOW_DESIGN_REPAIR_HOOK) flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+$(SLICE)/scan_repair.stamp: $(SLICE)/repaired.odb FORCE
+	$(call stamp,$@,$(SLICE)/repaired.odb $(SLICE_SCAN_REPAIR) constraints/gw_slice.shift.sdc $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(SLICE)/scan_repaired.odb: $(SLICE)/scan_repair.stamp
+	@echo "Repairing the scan enable tree of the routed gw_slice"
+	@$(STAGE_ENV) FLOW_REPAIR_HOOK=$(FLOW_DESIGN_REPAIR_HOOK) FLOW_FREE_PORTS=scan_en FLOW_INPUT=$(SLICE)/repaired.odb \
+	  FLOW_SDC=constraints/gw_slice.shift.sdc FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/route_repair.tcl > $(SLICE)/logs/scan_repair.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/scan_repair.log; exit 1; }
+
 SLICE_ECO := flow/eco_slew.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
-$(SLICE)/eco.stamp: $(SLICE)/repaired.odb FORCE
-	$(call stamp,$@,$(SLICE)/repaired.odb $(SLICE_ECO) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
+$(SLICE)/eco.stamp: $(SLICE)/scan_repaired.odb FORCE
+	$(call stamp,$@,$(SLICE)/scan_repaired.odb $(SLICE_ECO) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
 $(SLICE)/eco.odb: $(SLICE)/eco.stamp
 	@echo "Slew ECO on gw_slice"
-	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/repaired.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ \
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/scan_repaired.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ \
 	  $(PNR_RUN) flow/eco_slew.tcl > $(SLICE)/logs/eco.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/eco.log; exit 1; }
 	@grep "^eco: .* swapped" $(SLICE)/logs/eco.log

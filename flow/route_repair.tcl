@@ -7,6 +7,19 @@ read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Ports released from the mode's case analysis, so that the nets behind them
+# get slews and the repair sees them (the slice's scan enable tree)
+if {[info exists ::env(FLOW_FREE_PORTS)]} {
+  foreach name $::env(FLOW_FREE_PORTS) {
+    set port [get_ports $name]
+    if {[llength $port] == 0} {
+      error "repair: no port $name to release"
+    }
+    unset_case_analysis $port
+    puts "repair: $name released from case analysis"
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
