@@ -334,11 +334,25 @@ $(TOP)/shift_repaired.odb: $(TOP)/shift_repair.stamp
 	  $(PNR_RUN) flow/route_repair.tcl > $(TOP)/logs/shift_repair.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/shift_repair.log; exit 1; }
 
-$(TOP)/eco.stamp: $(TOP)/shift_repaired.odb FORCE
-	$(call stamp,$@,$(TOP)/shift_repaired.odb flow/eco_slew.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+# Hold buffers out of the paths that miss setup where hold allows, and their
+# nets routed again
+$(TOP)/unhold.stamp: $(TOP)/shift_repaired.odb FORCE
+	$(call stamp,$@,$(TOP)/shift_repaired.odb flow/eco_unhold.tcl constraints/ermenek_gw.shift.sdc $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/unheld.odb: $(TOP)/unhold.stamp
+	@echo "Hold buffer ECO on ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/shift_repaired.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
+	  FLOW_UNHOLD_LIST=$(TOP)/unhold.func.txt $(PNR_RUN) flow/eco_unhold.tcl > $(TOP)/logs/unhold.func.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/unhold.func.log; exit 1; }
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/shift_repaired.odb FLOW_SDC=constraints/ermenek_gw.shift.sdc FLOW_OUTPUT=$@ \
+	  FLOW_UNHOLD_CHOSEN=$(TOP)/unhold.func.txt $(PNR_RUN) flow/eco_unhold.tcl > $(TOP)/logs/unhold.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/unhold.log; exit 1; }
+	@grep "^unhold: .* removed" $(TOP)/logs/unhold.log
+
+$(TOP)/eco.stamp: $(TOP)/unheld.odb FORCE
+	$(call stamp,$@,$(TOP)/unheld.odb flow/eco_slew.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	@echo "Slew ECO on ermenek_gw"
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/shift_repaired.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/unheld.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
 	  $(PNR_RUN) flow/eco_slew.tcl > $(TOP)/logs/eco.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/eco.log; exit 1; }
 	@grep "^eco: .* swapped" $(TOP)/logs/eco.log

@@ -45,6 +45,9 @@ set route(setup_margin) 10
 # t9), so the repairs on routed wires keep 12 ps of hold
 set route(hold_margin) 12
 set route(repair_rounds) 3
+# Hold buffers come out of the paths that end under this setup slack where
+# hold allows (flow/eco_unhold.tcl)
+set route(unhold_setup_margin) 10
 # Sign-off read 490 ps on a long net that the repair on routed wires took to
 # be within the library's 320 ps, so the repairs aim lower
 set route(max_slew) 250
