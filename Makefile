@@ -357,11 +357,21 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	  || { tail -20 $(TOP)/logs/eco.log; exit 1; }
 	@grep "^eco: .* swapped" $(TOP)/logs/eco.log
 
-$(TOP)/finish.stamp: $(TOP)/eco.odb FORCE
-	$(call stamp,$@,$(TOP)/eco.odb flow/finish.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+# The listed ECO: changes that mend the last violations that sign-off found
+$(TOP)/eco_list.stamp: $(TOP)/eco.odb FORCE
+	$(call stamp,$@,$(TOP)/eco.odb flow/eco_list.tcl flow/top/eco.txt $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+$(TOP)/eco_listed.odb: $(TOP)/eco_list.stamp
+	@echo "Listed ECO on ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/eco.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_ECO_LIST=flow/top/eco.txt \
+	  $(PNR_RUN) flow/eco_list.tcl > $(TOP)/logs/eco_list.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/eco_list.log; exit 1; }
+	@grep "^eco list: .* changes" $(TOP)/logs/eco_list.log
+
+$(TOP)/finish.stamp: $(TOP)/eco_listed.odb FORCE
+	$(call stamp,$@,$(TOP)/eco_listed.odb flow/finish.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
 $(TOP)/final.odb: $(TOP)/finish.stamp
 	@echo "Filling and extracting ermenek_gw"
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/eco.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(TOP)/final.def \
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/eco_listed.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(TOP)/final.def \
 	  FLOW_SPEF=$(TOP)/final.spef \
 	  $(PNR_RUN) flow/finish.tcl > $(TOP)/logs/finish.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/finish.log; exit 1; }
