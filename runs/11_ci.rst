@@ -235,3 +235,14 @@ seconds (1,197 s), alone on the machine; the largest process held 8.9 GB.
 Its longest steps were top_function (729 s), top_layout (680 s),
 slice_layout (625 s) and top_route (360 s). Its lock check compared the
 project with the locked files.
+
+A seventh rehearsal, on a clean clone of 3372ccf with the slice's budgets
+for each pin, its scan enable repair on routed wires, the top's hold buffer
+ECO and its listed ECO (run record "Whole sign-off with the slice budgets
+from the routed top"), and with an empty home folder, passed all 20 steps in
+26 minutes 12 seconds (1,572 s), beside a whole sign-off of both levels; the
+largest process held 8.9 GB. Its longest steps were top_function (981 s),
+top_layout (888 s), slice_layout (816 s) and top_route (481 s). The top's
+placement slack steps passed with no row in signoff/pending, at -22.8 ps
+against the -37 ps bar. Its lock check compared the project with the
+locked files.
