@@ -261,3 +261,8 @@ come after routing, where the repair on routed wires still holds the scan
 enable constant. The next steps are a slew repair of that tree on routed
 wires, a csv written from the new layouts, and the whole sign-off of both
 levels.
+
+Run record "Whole sign-off with the slice budgets from the routed top"
+takes these steps: the scan enable tree repaired on routed wires (t12),
+hold buffers out of the top's paths that miss setup (t12b), a listed ECO
+from sign-off's report (t12c), and the whole sign-off of both levels.

@@ -387,3 +387,58 @@ the SRAMs' typical-only views are estimates.
      - not read
      - 72,867
      - 18_slice_budgets
+   * - t12
+     - ffd01dd
+     - slice
+     - routed, repaired, scan enable tree repaired on routed wires, slew ECO; no pin over 250 ps
+     - -6.0
+     - -10.3
+     - +8.1
+     - not read
+     - 0
+     - 48,142
+     - 19_signoff_budgets
+   * - t12
+     - ffd01dd
+     - top
+     - routed and repaired; placement -22.8 ps; flat timing -2.9 ps in func at SS
+     - -16.8
+     - -318.2
+     - +12.0
+     - not read
+     - not read
+     - 75,554
+     - 19_signoff_budgets
+   * - t12r
+     - as t12, with six rounds of the top's repair on routed wires
+     - top
+     - routed and repaired; rounds 4 and 5 undone
+     - -16.8
+     - -318.2
+     - +12.0
+     - not read
+     - not read
+     - not counted
+     - 19_signoff_budgets
+   * - t12b
+     - c0e659c
+     - top
+     - as t12, with 195 hold buffers taken out of paths under 10 ps of setup; flat timing passes (setup +2.5 ps, hold +2.3 ps)
+     - not read
+     - not read
+     - +9.5 (shift)
+     - not read
+     - 0
+     - 75,359
+     - 19_signoff_budgets
+   * - t12c
+     - 3372ccf
+     - top
+     - as t12b, with the listed ECO: six buffers to LVT and one hold buffer ahead of a scan input; flat timing passes (setup +6.4 ps, hold +2.3 ps)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 75,360
+     - 19_signoff_budgets
