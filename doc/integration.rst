@@ -162,97 +162,93 @@ one core period (740.7 ps) with hold unchecked, as are ``scan_in`` and
 Slice budgets
 ~~~~~~~~~~~~~
 
-The slice ports are timed to ``core_clk`` from the mean arrival in the slice
-(214 ps at SS, 166 ps typical and 141 ps at FF in the sign-off of r15), with
-the same driver and load. The budgets in force were set in the implementation
-plan, section Slice port budgets, before routing.
+The slice ports are timed to ``core_clk`` from the mean arrival in the
+slice, with the same driver. In release 1.0 (commit 858a7d0) the slice is
+signed off against the class budgets of the implementation plan, section
+Slice port budgets, set before routing, and the spine's shares on the
+routed top exceed all of them but that of ``rst_n``; flat timing across
+both levels passes there.
 
-.. list-table::
+Since commit 3372ccf the slice is laid out and signed off against a
+budget for each pin, taken from the spine's share on the routed top e3 with
+6.3 ps of margin and never below the class budget (implementation plan,
+section Slice port budgets), and each output against the load that it
+drives at the top. A slice built to the class budgets alone would not meet
+these shares; the top was built around this slice. By class:
+
+.. list-table:: Budgets for each pin, by class
    :header-rows: 1
 
    * - Ports
-     - Input
-     - Output
-   * - ``hdr_valid``, ``hdr_last``, ``hdr_data``, ``rw_ready``
-     - 300 ps
-     -
-   * - ``hdr_ready``, ``rw_`` outputs
-     -
-     - 400 ps
-   * - ``tbl_`` and ``bist_`` inputs, ``mbist_mode``
-     - 220 ps
-     -
-   * - ``tbl_ready``, ``bist_idle``, ``bist_fail``
-     -
-     - 250 ps
-   * - ``rst_n``
-     - 200 ps
-     -
-
-The spine's share of each path at a slice pin was measured on the routed top
-of run t5 (run record "Placement slack, slice port budgets and hold buffers
-at the top", section "Slice port budgets"). Every share but that of
-``rst_n`` is over its budget. Flat timing across both levels still passes,
-because the slice's own paths at the worst pins are short. The proposed
-budget is the worst share at SS with its far register moved to the mean,
-plus a margin of 43.3 ps, rounded up to 5 ps. The slice as routed would not
-meet the proposed budgets, and the budgets above are still those in force.
-
-.. list-table:: Spine share at the slice pins, routed top of run t5
-   :header-rows: 1
-
-   * - Ports
-     - Budget in force (ps)
-     - Worst share at SS (ps)
-     - Proposed budget (ps)
+     - Pins
+     - Class budget
+     - Maximum delays
+     - Minimum delays
    * - ``hdr_data``
-     - input 300
-     - 431.9
-     - input 475
+     - 512
+     - input 300 ps
+     - 300 to 435 ps
+     - 0 to 95 ps
    * - ``hdr_valid``, ``hdr_last``
-     - input 300
-     - 313.0
-     - input 355
+     - 2
+     - input 300 ps
+     - 315 to 335 ps
+     - 45 to 50 ps
    * - ``rw_ready``
-     - input 300
-     - 307.2
-     - input 355
-   * - ``rw_data``
-     - output 400
-     - 520.8
-     - output 570
-   * - ``rw_valid``, ``rw_punt``, ``rw_reason``, ``rw_strip``
-     - output 400
-     - 518.8
-     - output 565
+     - 1
+     - input 300 ps
+     - 300 ps
+     - 60 ps
+   * - ``rw_data`` (with a path)
+     - 560
+     - output 400 ps
+     - 400 to 530 ps
+     - -40 to 95 ps
+   * - ``rw_valid`` and sideband
+     - 14
+     - output 400 ps
+     - 400 to 540 ps
+     - 15 to 95 ps
    * - ``hdr_ready``
-     - output 400
-     - 418.6
-     - output 465
+     - 1
+     - output 400 ps
+     - 430 ps
+     - 60 ps
    * - ``tbl_`` inputs
-     - input 220
-     - 373.3
-     - input 430
+     - 79
+     - input 220 ps
+     - 225 to 390 ps
+     - 20 to 80 ps
    * - ``bist_`` inputs
-     - input 220
-     - 309.6
-     - input 365
+     - 14
+     - input 220 ps
+     - 250 to 300 ps
+     - 25 to 65 ps
    * - ``mbist_mode``
-     - input 220
-     - 277.6
-     - input 330
+     - 1
+     - input 220 ps
+     - 300 ps
+     - 40 ps
    * - ``tbl_ready``
-     - output 250
-     - 259.6
-     - output 300
+     - 1
+     - output 250 ps
+     - 350 ps
+     - 10 ps
    * - ``bist_idle``, ``bist_fail``
-     - output 250
-     - 444.7
-     - output 485
+     - 13
+     - output 250 ps
+     - 250 to 440 ps
+     - -5 to 90 ps
    * - ``rst_n``
-     - input 200
-     - 198.5
-     - input 255
+     - 1
+     - input 200 ps
+     - 215 ps
+     - 25 ps
+
+The budgets for each pin are in ``constraints/gw_slice.budgets.sdc`` and
+the loads in ``constraints/gw_slice.loads.sdc``. They hold for the spine as
+laid out; a spine laid out again needs its shares measured again
+(``scripts/ports/``), as the plan says.
 
 Clocks and resets
 -----------------
@@ -422,10 +418,10 @@ What stays open
   sign-off's release bars, on the layouts of runs r15 and t6 (run record
   "Release 1.0"), with +2.6 ps of setup and +6.4 ps of hold at the top. The
   views of ``make handoff`` at that commit are the ones described here.
-* The slice budgets are those of the plan, and the spine's shares on the
-  routed top exceed all of them but that of ``rst_n`` (the table above).
-  Flat timing across both levels passes in all three modes at SS and FF on
-  t6.
+* In release 1.0 the slice budgets are the plan's class budgets, and the
+  spine's shares on the routed top exceed all of them but that of
+  ``rst_n``. Flat timing across both levels passes in all three modes at SS
+  and FF on t6. The budgets for each pin (above) came after the release.
 * The timing views model the functional mode only. Time MBIST and shift with
   the netlists, the parasitics and the SDC of the mode.
 * The SRAM views are models of the kit, as above.
