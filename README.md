@@ -23,16 +23,23 @@ is frozen at commit ef01f40 (implementation plan, section RTL freeze).
 
 Since commit 77870b3 the flow builds the top with a clock plan for its
 input port registers by default (run record "Input port registers clocked
-ahead of the mean"). Its layout, e3, passed the whole sign-off at both
-levels from a clean checkout of that commit, with the own checks and both
-simulations (run record "Whole sign-off with the clock plan as the
-default"); it is not a release. `make PORT_SKEW=0` builds the layout of
-release 1.0. Tools and their versions are in tools/README.rst.
+ahead of the mean"); `make PORT_SKEW=0` leaves it out, as release 1.0 did.
+Release 1.0's layouts are built from its own commit.
+
+Since commit 3372ccf the slice is laid out and signed off against a budget
+for each pin, taken from the spine's share on the routed top (implementation
+plan, section Slice port budgets). Its scan enable tree is repaired on
+routed wires, and the top takes hold buffers out of paths that miss setup
+and applies a listed ECO from sign-off's report. Its layouts, t12 (slice)
+and t12c (top), passed the whole sign-off at both levels from a clean
+checkout of that commit, with the own checks and both simulations (run record "Whole sign-off with the slice budgets
+from the routed top"). Neither is a release. Tools and their versions are
+in tools/README.rst.
 
 ## Targets and results
 
-Every figure comes from the whole sign-off at 77870b3 (layouts r15 and e3),
-unless the row says otherwise; run record "Release 1.0" gives the
+Every figure comes from the whole sign-off at 3372ccf (layouts t12 and
+t12c), unless the row says otherwise; run record "Release 1.0" gives the
 release's. Every figure that rests on the SRAMs' typical-only views is an
 estimate.
 
@@ -41,19 +48,19 @@ estimate.
 | Header to rewrite | at most 17 cycles | 15 | sign-off bench, `workload` | met |
 | Packet interval per pipe | 3 cycles | 3.0 | sign-off bench, `workload` | met |
 | MBIST run | under 50,000 cycles | 5,162 | sign-off bench, `mbist` | met |
-| Slice setup, SS, all modes | 0 ps | +13.7 ps | sign-off slack, slice | met |
-| Slice hold, SS and FF, all modes | 0 ps | +7.0 ps | sign-off slack, slice | met |
-| Top setup and hold, SS and FF, all modes | 0 ps | setup +7.8 ps, hold +5.8 ps | sign-off slack (54 of 54), top | met |
-| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps | setup +11.3 ps, hold +8.5 ps at worst | own checks, flat timing | met |
-| Slice utilization | 63% | 65.2% after routing (placement at 56.5%) | own checks | met within the check's 62 to 69% |
-| SLVT share | at most 28% of cells | slice 8.8%, top 13.3% | own checks | met |
-| Static IR drop, top alone, per rail | 2% | VDD 1.68%, VSS 1.52%, with each slice's 85.16 mW counted | sign-off ir, top | met |
-| Static IR drop, slice + top, per rail | 3% | VDD 2.26%, VSS 2.08% | own checks | met |
+| Slice setup, SS, all modes | 0 ps | +9.4 ps | sign-off slack, slice | met |
+| Slice hold, SS and FF, all modes | 0 ps | +2.0 ps | sign-off slack, slice | met |
+| Top setup and hold, SS and FF, all modes | 0 ps | setup +4.9 ps, hold +2.3 ps | sign-off slack (54 of 54), top | met |
+| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps | setup +6.4 ps, hold +2.3 ps at worst | own checks, flat timing | met |
+| Slice utilization | 63% | 65.2% after routing (placement at 56.5% on r15) | own checks | met within the check's 62 to 69% |
+| SLVT share | at most 28% of cells | slice 9.3%, top 13.9% | own checks | met |
+| Static IR drop, top alone, per rail | 2% | VDD 1.70%, VSS 1.49%, with each slice's 85.08 mW counted | sign-off ir, top | met |
+| Static IR drop, slice + top, per rail | 3% | VDD 2.65%, VSS 2.40% | own checks | met |
 | Scan chains | at most 1,500 flops | slice 838, spine 1,149 | own checks, scan-sim | met |
-| Chip cells as placed | about 310,000 | 267,726 standard cells (top 74,874, each slice 48,213) and 48 SRAMs (G = 8) | sign-off placed cells | below; G kept at 8 (record "Choice of G from the first placements") |
-| Power, typical corner, workload | none | 368.9 mW (each slice 85.16 mW) | sign-off power, top | estimate (SRAM views) |
-| Hold buffers at the top | none | 17,408 (release 1.0: 20,308) | flow's count | explained by class (run records "Input port registers clocked ahead of the mean" and "Whole sign-off with the clock plan as the default") |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS, top PASS | `make signoff` at 77870b3, clean checkout; release 1.0 passed with `--release` at 858a7d0 | met |
+| Chip cells as placed | about 310,000 | 267,876 standard cells (top 75,356, each slice 48,130) and 48 SRAMs (G = 8) | sign-off placed cells | below; G kept at 8 (record "Choice of G from the first placements") |
+| Power, typical corner, workload | none | 368.7 mW (each slice 85.08 mW) | sign-off power, top | estimate (SRAM views) |
+| Hold buffers at the top | none | 17,805 (e3: 17,408; release 1.0: 20,308) | flow's count | explained by class (run records "Input port registers clocked ahead of the mean" and "Whole sign-off with the slice budgets from the routed top") |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS, top PASS | `make signoff SIGNOFF_ARGS=--record` at 3372ccf, clean checkout; release 1.0 passed with `--release` at 858a7d0 | met |
 
 ## What is closed and what is open
 
@@ -70,7 +77,9 @@ Closed:
   checks its forwarded and punted results (doc/testbench.rst).
 - Constraints of both levels in the three modes, and the flow of both levels
   from synthesis through scan, floorplan, placement, clock trees, routing,
-  the repairs on routed wires, a slew ECO, fill, extraction and GDS. The
+  the repairs on routed wires (the slice's scan enable tree among them),
+  the top's hold buffer ECO and listed ECO, a slew ECO, fill, extraction
+  and GDS. The
   flow repeats exactly at its pinned 8 threads, and the GDS files carry no
   time stamps, so the same layout gives the same file.
 - The top's static IR drop: an M7 feed over each slice's centre took it
@@ -79,7 +88,8 @@ Closed:
 - The hand-off views of both levels (`make handoff`), each read back into
   the tool that uses it, the integration notes (doc/integration.rst) and
   the test description (doc/test.rst).
-- CI runs in about twenty minutes (1,197 s on a clean clone of df75a60,
+- CI runs in about half an hour (1,197 s on a clean clone of df75a60
+  alone on the machine, 1,572 s on one of 3372ccf beside a whole sign-off,
   run record "CI in about half an hour"). Sign-off's slack, constraint
   audits and routing check of the routed top stay in `make signoff`.
 - The top's hold buffers, by the clock plan that puts the input port
@@ -89,29 +99,27 @@ Closed:
   checkout of that commit passed at both levels (run record "Whole sign-off
   with the clock plan as the default"). The buffers that remain are
   explained by class in run record "Input port registers clocked ahead of
-  the mean".
+  the mean". The top of 3372ccf holds 17,805.
+- The slice port budgets: the slice is laid out and signed off against a
+  budget for each pin from the spine's share on the routed top, and the top
+  built around it passes the whole sign-off and flat timing at 3372ccf
+  (run record "Whole sign-off with the slice budgets from the routed top").
+- The top's placement slack: -22.8 ps against CI's -37 ps bar, so
+  signoff/pending is empty (causes in run record "Placement slack at the
+  top, at its cause").
 
 Open:
 
-- The top's placement slack is -43.7 ps against CI's -37 ps bar (listed in
-  signoff/pending). Three causes were found: the slice's header paths leave
-  the spine too little room at the north slices' pins, the placement repair
-  prices wires without the detours round the slices, and legalization
-  pushes repair cells out of the port regions. Each fix meets the bar at
-  placement. The first routed top that also passes flat timing is t11,
-  below, whose slice failed sign-off, so the flow keeps its placement as it
-  was (run record "Placement slack at the top, at its cause").
-- The slice port budgets are not re-derived in the signed-off design. The
-  spine's share on e3 exceeds every class budget, by up to 183.3 ps at
-  `bist_fail`. A slice laid out against budgets set pin by pin from those
-  shares passes sign-off's slack and constraint checks (s4). With a setup
-  ECO by threshold voltage in the slice, the top built around it (t11)
-  meets the placement bar (-3.8 ps) and passes flat timing in every mode
-  and corner, with 15,422 hold buffers. The whole sign-off of t11 failed at
-  the slice on two pins of the scan enable tree (328.7 ps of slew against
-  320 ps), so the flow still builds r15 and e3 (run record "Slice port
-  budgets from the routed top").
-- Setup margin at the top is +7.8 ps at SS in sign-off.
+- Timing margins are thinner than at 77870b3: slice hold +2.0 ps, top
+  setup +4.9 ps and hold +2.3 ps in sign-off, flat timing +6.4 ps and
+  +2.3 ps.
+- The top's last three slack misses were mended by a listed ECO
+  (flow/top/eco.txt) that names cells of this layout. A change that moves
+  the top's layout before that stage makes the list stale, and sign-off's
+  report has to be read again.
+- Sign-off's extraction and the flow's parted by 26.9 ps on one spine path,
+  and their timing of one shift hold path by 25.5 ps; neither is traced to
+  its cause.
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
 
