@@ -115,9 +115,14 @@ check-scan-top:
 	$(SCAN_CHECK) --level ermenek_gw --format top --chains $(CHECK_TOP_CHAINS) \
 	  --fabric-registers $(FLAT)/func_slow.hclk_registers.txt
 
-# Flat timing of both levels, one run a mode and corner
+# Flat timing of both levels, one run a mode and corner. On the final layouts
+# each run waits for the final netlists and parasitics, so that a new layout is
+# never timed with the netlists of the one before.
+ifneq ($(CHECK_DATA),placed)
+FLAT_INPUTS := $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(SLICE)/final.spef $(TOP)/final.spef
+endif
 define flat_check
-check-flat-$1-$2:
+check-flat-$1-$2: $(FLAT_INPUTS)
 	@mkdir -p $$(FLAT)
 	@echo "Flat timing in mode $1 at the $2 corner"
 	@rm -f $$(FLAT)/$1_$2.*
