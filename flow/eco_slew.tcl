@@ -1,15 +1,4 @@
 # Slew ECO on a repaired level, before fill
-#
-# The repairs time each net under the mode's constants, so a net that case
-# analysis holds constant (the scan enable's tree in func and mbist) has no
-# slew there and keeps what placement gave it. Sign-off's electrical check
-# judges every net whatever the mode. This stage times the level with its
-# input ports free, and moves the driver of each net whose slew is over
-# route(max_slew) to the next faster threshold voltage. The flavours share one
-# footprint and pin layout, so no cell moves and no wire changes.
-#
-# Prints "eco: N drivers swapped, M pins over" and fails on a line of the slew
-# report that it can't read.
 
 source $::env(FLOW_SETTINGS)
 source $::env(FLOW_ROUTE_SETTINGS)
@@ -28,7 +17,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
-# Free every input port of its case analysis
+# Free every input port of its case analysis. The repairs time a net that
+# case analysis holds constant (the scan enable's tree in func and mbist) with
+# no slew at all, while sign-off judges every net in every mode.
 foreach port [all_inputs] {
   unset_case_analysis $port
 }
@@ -76,7 +67,8 @@ proc net_driver {block pin} {
   return ""
 }
 
-# Faster flavours in order
+# Faster flavours in order. They share footprint and pins, so a swap moves no
+# cell and changes no wire.
 set faster {_R _L _L _SL}
 set swapped 0
 set stuck {}
