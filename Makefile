@@ -566,3 +566,4 @@ FORCE:
 include tools/equiv.mk
 include mk/tests.mk
 include mk/checks.mk
+include mk/correlate.mk
