@@ -35,3 +35,6 @@ FLOW_FANOUT_HOOK := tools/hooks/fanout_registers.tcl
 
 # The router's trace of the wires for opens and dead ends, which the routing check sources
 CHECK_WIRING_HOOK := tools/hooks/check_wiring.tcl
+
+# Timing as sign-off's timer reads it, which the correlation with sign-off sources
+FLOW_SIGNOFF_TIMING_HOOK := tools/hooks/signoff_timing.tcl
