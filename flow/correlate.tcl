@@ -7,6 +7,9 @@ set corner $::env(FLOW_CORNER)
 source [file join [file dirname [info script]] read_kit.tcl]
 read_db $::env(FLOW_INPUT)
 read_spef $::env(FLOW_SPEF)
+if {[info exists ::env(FLOW_SIGNOFF_TIMING_HOOK)] && $::env(FLOW_SIGNOFF_TIMING_HOOK) ne ""} {
+  source $::env(FLOW_SIGNOFF_TIMING_HOOK)
+}
 
 # Read the mode's constraints behind the built tree
 set ::clock_tree_built 1

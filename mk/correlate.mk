@@ -38,7 +38,7 @@ define correlate_level
 	    if [ $$corner = slow ]; then libs="$(CORRELATE_LIBS_$1_slow)"; else libs="$(CORRELATE_LIBS_$1_fast)"; fi; \
 	    FLOW_LEFS="$(CORRELATE_LEFS_$1)" FLOW_LIBS="$$libs" FLOW_MODE=$$mode FLOW_CORNER=$$corner \
 	      FLOW_INPUT=$(CORRELATE_ODB_$1) FLOW_SPEF=$(CORRELATE_SPEF_$1) FLOW_SDC=constraints/$1.$$mode.sdc \
-	      FLOW_OUTPUT=$(CORRELATE)/$1/$${mode}_$$corner.tsv \
+	      FLOW_OUTPUT=$(CORRELATE)/$1/$${mode}_$$corner.tsv FLOW_SIGNOFF_TIMING_HOOK=$(FLOW_SIGNOFF_TIMING_HOOK) \
 	      $(PNR_RUN) flow/correlate.tcl > $(CORRELATE)/$1/$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(CORRELATE)/$1/$${mode}_$$corner.log; exit 1; }; \
 	    grep "^correlate:" $(CORRELATE)/$1/$${mode}_$$corner.log; \
