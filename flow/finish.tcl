@@ -17,18 +17,9 @@ check_placement
 write_db $::env(FLOW_OUTPUT)
 write_def $::env(FLOW_DEF)
 
-# Extract the wires with OpenROAD's extractor, which sign-off runs. The layout
-# tool's own engine prices the spine's M7 wires up to 2.6 fF under it and the
-# slice's nets about 8% over it (run record "Flow timing against sign-off's").
-set lefs [file join [file dirname $::env(FLOW_SPEF)] extract]
-file delete -force $lefs
-file mkdir $lefs
-write_lef $lefs/layout.lef
-set ::env(EXTRACT_LEFS) [lsort -dictionary [glob $lefs/layout*.lef]]
-set ::env(EXTRACT_DEF) $::env(FLOW_DEF)
-set ::env(EXTRACT_SPEF) $::env(FLOW_SPEF)
-exec openroad -no_init -no_splash -threads [sta::thread_count] -exit \
-  [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+# Extract the wires as sign-off does
+source [file join [file dirname [info script]] parasitics.tcl]
+extract_as_signoff $::env(FLOW_DEF) $::env(FLOW_SPEF)
 
 # Time each corner on them. The kit has one set of extraction rules, so one
 # file serves both corners.
