@@ -442,3 +442,14 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 75,360
      - 19_signoff_budgets
+   * - t13
+     - 79e79db
+     - top
+     - rebuilt around the slice's views from OpenROAD's extraction of the same slice; stopped at the listed ECO, whose names no longer fit
+     - +11.2
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - not counted
+     - 20_correlation

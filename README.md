@@ -137,6 +137,7 @@ folder elsewhere; everything in it is rebuilt from the committed files.
 | `make release` | as `make signoff`, with each level's run under sign-off's release bars (every check, nothing open), then `make handoff` (about 3 hours) |
 | `make PORT_SKEW=0 ...` | builds the top without the clock plan for its input port registers, as in release 1.0 |
 | `make own-checks` | utilization, SLVT share, the sum of both levels' IR drop, scan chains, flat timing and the routing check of each level; `make own-checks-broken` shows each one failing on a bad input |
+| `make correlate SIGNOFF_DIR=DIR` | the flow's slack of each finished level, timed one mode and corner a session, against the sign-off run in DIR (one folder a level, as `signoff run --out` writes it), on the 100 worst setup and hold endpoints of each mode and corner; tables in build/correlate; `make correlate-broken` shows the join failing on bad inputs |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations; their `-broken` targets fail on purpose |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, abstract, Liberty and SPEF for each corner, netlist, one SDC for each mode), each read back into the tool that uses it; `make handoff-broken` shows the read-back failing on a broken copy of each view |
 | `make pictures` | the layout pictures in doc/images |
