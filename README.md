@@ -117,9 +117,14 @@ Open:
   (flow/top/eco.txt) that names cells of this layout. A change that moves
   the top's layout before that stage makes the list stale, and sign-off's
   report has to be read again.
-- Sign-off's extraction and the flow's parted by 26.9 ps on one spine path,
-  and their timing of one shift hold path by 25.5 ps; neither is traced to
-  its cause.
+- The flow now extracts its finished levels with OpenROAD's extractor, as
+  sign-off does. On the layouts of 3372ccf, 87.2% of the slice's and 99.8%
+  of the top's worst endpoints agree with sign-off within 5 ps (`make
+  correlate`); what still parts is output ports' setup, which the layout
+  tool counts from the reference register's early clock arrival, up to
+  27 ps below sign-off (run record "Flow timing against sign-off's"). The
+  new extraction changes the slice's timing views, so the top rebuilt at
+  this commit stops at the listed ECO, whose names no longer fit.
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
 
