@@ -230,7 +230,9 @@ Worst slack, flow against sign-off after the fix: slice setup -16.6 against
 +9.4 ps, hold +1.9 against +2.0 ps; top setup +5.2 against +4.9 ps, hold +2.3
 against +2.3 ps. The ``rw_data[109]`` path reads +76.2 ps in both (flow
 +94.0 before). Flat timing on these layouts moved from +6.4 ps of setup and
-+2.3 ps of hold to +8.7 ps and +1.9 ps.
++2.3 ps of hold to +8.7 ps and +1.9 ps. OpenROAD's SPEF leaves out the
+unconnected input ``ahb_htrans[0]``, which flat timing then lists as its one
+driver without parasitics (five are allowed).
 
 Every endpoint that still parts by more than 5 ps is an output port's setup:
 154 at the slice and ``scan_out[54]``, ``scan_out[57]`` at the top. The
@@ -257,7 +259,10 @@ listed ECO stopped on a name that no longer fits::
 
 Finished by hand without the listed ECO, the rebuilt top reads +5.7 ps of
 setup (func, SS) and +10.8 ps of hold (shift, FF) in the sessions of ``make
-correlate``, so it may need no listed ECO at all. ``flow/top/eco.txt`` has to
+correlate``, and flat timing with the slice gives +8.7 ps and +1.9 ps. The
+three paths of the list read +127.0 ps (``rw_data[109]``), +23.4 ps
+(``rw_data[93]``) and +22.3 ps (``mbist_fail[5]`` scan input, shift hold at
+SS), so the rebuilt top may need no listed ECO at all. ``flow/top/eco.txt`` has to
 be written again, or emptied, from a sign-off of the rebuilt top, which was
 not run here. The ECO stages (``flow/eco_slew.tcl``,
 ``flow/eco_unhold.tcl``) and the repairs on routed wires still judge slack on
