@@ -49,11 +49,11 @@ differ. The wire load of each net, from the two SPEF files:
 ``net8995`` is a lone M7 run of 60.5 um at x = 149.5 um over the spine's
 cells. It has no neighbour on M7, and beneath it lie only an M5 wire for
 9.5 um, an M3 wire for 7.8 um and short crossings. The M8 straps (1.6 um
-every 5 um) cover 32% of it and the M6 straps 10%. None of the router's
-extraction settings moved it by more than 0.05 fF: context depth,
-coupling reach and threshold, the older engine versions, ``-exact``, the
-kit's via resistances, the process model and the cover of blocks. The two
-extractors part on the metal below:
+every 5 um) cover 32% of it and the M6 straps 10%. No other setting of the
+router's extraction moved it by more than 0.05 fF: coupling reach and
+threshold, the older engine versions, ``-exact``, the kit's via
+resistances, the process model and the cover of blocks. The two extractors
+part on the metal below:
 
 .. list-table:: ``net8995`` in fF, by context depth and with straps removed
    :header-rows: 1
@@ -77,13 +77,14 @@ extractors part on the metal below:
      - 6.49
      - 9.51
 
-The router prices the wire by the metal right beneath and above it and stops
-there. OpenROAD's extractor counts the layers down to M2 and prices the whole
-run near its "M7 over M6 under M8" table (0.152 fF/um), which gives the
-extra 1.2 to 2.6 fF. On the slice the same engines part the other way: the
-router's nets are 8% heavier at the median (2.6% to 15.6% from the tenth to
-the ninetieth percentile), which cost the slice's register paths 8.3 ps of
-setup at SS at the median and up to 14.0 ps in the flow's timing.
+The router's value hardly grows past a context depth of two layers.
+OpenROAD's grows from 5.55 fF at one layer to 9.33 fF at five (down to M2),
+near its "M7 over M6 under M8" table for the whole run (0.152 fF/um), and
+that gives the extra 1.2 to 2.6 fF. On the slice the same engines part the
+other way: sign-off's extraction gives the nets 7.7% less capacitance at the
+median, and between 2.6% and 15.6% less for four nets in five. That cost the
+slice's register paths 8.3 ps of setup at SS at the median and up to 14.0 ps
+in the flow's timing.
 
 Fix. ``flow/parasitics.tcl`` writes the layout's DEF and LEF and extracts it
 in OpenROAD (``flow/extract.tcl``), with the kit's via resistances on the cut
@@ -136,7 +137,7 @@ The shift hold path ``scan_in[59]`` to ``u_ahb.mbist_fail[5]/SI`` read
 15.2 ps, the launch takes 15.0 (12.4 because the same register
 ``u_pass.middle[430]`` arrives 12.4 ps later on the router's extraction, 2.6
 from the other register), the data path 7.4, and the capture clock gives
-7.1 back. The register accounts for 2.6 ps. A session with both corners,
+7.1 back. A session with both corners,
 as every repair stage has, launched 1.2 ps (SS) and 1.8 ps (FF) later than
 sign-off's registers, on the same extraction.
 
@@ -149,8 +150,7 @@ register, and ``u_pass.middle[311]`` in func, 0.3 ps later.
 Shift hold repair with the fast corner alone, so that the stage would pick
 as sign-off's FF session, was tried and backed out. At placement it found
 3,994 endpoints under margin (worst -27.6 ps) against 3,544 (-17.9 ps) and
-put in 3,572 hold buffers against 3,151, most on the input ports' paths, and
-the routed slice stood at -87.4 ps of setup after its repair, against
+put in 3,572 hold buffers against 3,151, and the routed slice stood at -87.4 ps of setup after its repair, against
 -6.0 ps. The timing sessions of the finished levels load one corner each
 (``make correlate``, flat timing, the timing views); the repair stages keep
 both.
@@ -238,7 +238,7 @@ Every endpoint that still parts by more than 5 ps is an output port's setup:
 154 at the slice and ``scan_out[54]``, ``scan_out[57]`` at the top. The
 router counts an output delay from the reference register's early clock
 arrival with reconvergence credit, sign-off from its late arrival without.
-At ``rw_data[693]`` the required time is 396.8 ps against 423.8, the
+At ``rw_data[693]`` the required time is 396.8 ps against 423.8: the
 register's late less early arrival (33.9 ps) less the credit (6.9 ps). The
 slice's outputs read up to 27.4 ps worse than sign-off at SS and 17.2 ps at
 FF. No setting of the router was found that changes it, so the flow keeps
@@ -262,8 +262,8 @@ setup (func, SS) and +10.8 ps of hold (shift, FF) in the sessions of ``make
 correlate``, and flat timing with the slice gives +8.7 ps and +1.9 ps. The
 three paths of the list read +127.0 ps (``rw_data[109]``), +23.4 ps
 (``rw_data[93]``) and +22.3 ps (``mbist_fail[5]`` scan input, shift hold at
-SS), so the rebuilt top may need no listed ECO at all. ``flow/top/eco.txt`` has to
-be written again, or emptied, from a sign-off of the rebuilt top, which was
-not run here. The ECO stages (``flow/eco_slew.tcl``,
+SS), so the rebuilt top may need no listed ECO at all.
+``flow/top/eco.txt`` has to be written again, or emptied, from a sign-off of
+the rebuilt top, which was not run here. The ECO stages (``flow/eco_slew.tcl``,
 ``flow/eco_unhold.tcl``) and the repairs on routed wires still judge slack on
 the router's own extraction.
