@@ -17,10 +17,12 @@ check_placement
 write_db $::env(FLOW_OUTPUT)
 write_def $::env(FLOW_DEF)
 
-# Extract the wires and time each corner on them. The kit has one set of
-# extraction rules, so one file serves both corners.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_SPEF)
+# Extract the wires as sign-off does
+source [file join [file dirname [info script]] parasitics.tcl]
+extract_as_signoff $::env(FLOW_DEF) $::env(FLOW_SPEF)
+
+# Time each corner on them. The kit has one set of extraction rules, so one
+# file serves both corners.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_SPEF)
 }

@@ -117,9 +117,14 @@ Open:
   (flow/top/eco.txt) that names cells of this layout. A change that moves
   the top's layout before that stage makes the list stale, and sign-off's
   report has to be read again.
-- Sign-off's extraction and the flow's parted by 26.9 ps on one spine path,
-  and their timing of one shift hold path by 25.5 ps; neither is traced to
-  its cause.
+- The flow now extracts its finished levels with OpenROAD's extractor, as
+  sign-off does. On the layouts of 3372ccf, 87.2% of the slice's and 99.8%
+  of the top's worst endpoints agree with sign-off within 5 ps (`make
+  correlate`); what still parts is output ports' setup, which the layout
+  tool counts from the reference register's early clock arrival, up to
+  27 ps below sign-off (run record "Flow timing against sign-off's"). The
+  new extraction changes the slice's timing views, so the top rebuilt at
+  this commit stops at the listed ECO, whose names no longer fit.
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
 
@@ -137,6 +142,7 @@ folder elsewhere; everything in it is rebuilt from the committed files.
 | `make release` | as `make signoff`, with each level's run under sign-off's release bars (every check, nothing open), then `make handoff` (about 3 hours) |
 | `make PORT_SKEW=0 ...` | builds the top without the clock plan for its input port registers, as in release 1.0 |
 | `make own-checks` | utilization, SLVT share, the sum of both levels' IR drop, scan chains, flat timing and the routing check of each level; `make own-checks-broken` shows each one failing on a bad input |
+| `make correlate SIGNOFF_DIR=DIR` | the flow's slack of each finished level, timed one mode and corner a session, against the sign-off run in DIR (one folder a level, as `signoff run --out` writes it), on the 100 worst setup and hold endpoints of each mode and corner; tables in build/correlate; `make correlate-broken` shows the join failing on bad inputs |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations; their `-broken` targets fail on purpose |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, abstract, Liberty and SPEF for each corner, netlist, one SDC for each mode), each read back into the tool that uses it; `make handoff-broken` shows the read-back failing on a broken copy of each view |
 | `make pictures` | the layout pictures in doc/images |
