@@ -257,10 +257,10 @@ $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 $(TOP)/placed.odb: $(TOP)/place.stamp
 	@echo "Placing ermenek_gw"
 	$(TOP_FLOW_ENV) FLOW_INPUT=$(TOP)/floorplan.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
-	  FLOW_DEF=$(TOP)/placed.def FLOW_CHAINS=$(TOP)/scan_chains.txt \
+	  FLOW_DEF=$(TOP)/placed.def FLOW_CHAINS=$(TOP)/scan_chains.placed.txt \
 	  $(PNR_RUN) flow/top/place.tcl > $(TOP)/logs/place.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/place.log; exit 1; }
-$(TOP)/placed.def $(TOP)/scan_chains.txt: $(TOP)/placed.odb ;
+$(TOP)/placed.def $(TOP)/scan_chains.placed.txt: $(TOP)/placed.odb ;
 
 # Top timing at placement, one report a mode
 $(TOP)/timing.%.stamp: $(TOP)/placed.odb FORCE
@@ -292,12 +292,14 @@ TOP_STAGE_ENV = $(FLOW_ENV) FLOW_SETTINGS=flow/top/settings.tcl FLOW_ROUTE_SETTI
 TOP_VIEWS := $(VIEWS)/gw_slice.lef $(VIEWS)/gw_slice_slow.lib $(VIEWS)/gw_slice_fast.lib
 TOP_STAGE := flow/read_corners.tcl flow/top/settings.tcl flow/top/route_settings.tcl
 $(TOP)/cts.stamp: $(TOP)/placed.odb $(TOP_VIEWS) FORCE
-	$(call stamp,$@,$(TOP)/placed.odb flow/clock_tree.tcl flow/port_skew.tcl $(FLOW_FANOUT_HOOK) $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE) port_skew=$(PORT_SKEW))
+	$(call stamp,$@,$(TOP)/placed.odb $(TOP)/scan_chains.placed.txt flow/clock_tree.tcl flow/port_skew.tcl flow/scan_order.tcl $(FLOW_FANOUT_HOOK) $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE) port_skew=$(PORT_SKEW))
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	@echo "Building the clock trees of ermenek_gw"
 	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/placed.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
+	  FLOW_CHAINS_PLACED=$(TOP)/scan_chains.placed.txt FLOW_CHAINS=$(TOP)/scan_chains.txt \
 	  $(PNR_RUN) flow/clock_tree.tcl > $(TOP)/logs/cts.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/cts.log; exit 1; }
+$(TOP)/scan_chains.txt: $(TOP)/cts.odb ;
 
 $(TOP)/shift_hold.stamp: $(TOP)/cts.odb FORCE
 	$(call stamp,$@,$(TOP)/cts.odb flow/shift_hold.tcl constraints/ermenek_gw.shift.sdc $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))

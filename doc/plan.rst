@@ -173,7 +173,8 @@ Scan
 ----
 
 Every flop becomes an SDFH scan flop after the floorplan, and the chains are
-stitched by location after a first global placement. Each slice has 12
+stitched by location after a first global placement. At the top they are
+wired again along the clock tree's leaf nets once the tree is built. Each slice has 12
 chains and the spine 12, of which one holds only the ``hclk`` flops so that
 no chain crosses between the two clock trees. 60 chains of at most 1,500
 flops hold up to 18,000 flops in a level.

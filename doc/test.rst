@@ -101,6 +101,12 @@ and polarity of each chain are handed off beside the netlists
 
 #. The flops are stitched by location after the first global placement, in
    bands of equal count from south to north.
+#. At the top, once the clock tree is built, each chain is wired again with
+   the same flops and ends, leaf net after leaf net of the tree, and the
+   flops of one net from late to early clock. A hop within one leaf net
+   shares its clock path up to the leaf, so it needs no hold buffer at FF.
+   ``scan_chains.txt`` gives this order, and ``scan_chains.placed.txt`` the
+   order of the placement.
 #. Chain 59 holds the ``hclk`` flops alone, so no chain crosses between the
    clock trees.
 #. No chain ends on a synchronizer's first stage. The stitch marks 278 spine

@@ -58,6 +58,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Order the scan chains along the tree, where the level asks for it
+if {[info exists cts(scan_order)]} {
+  source [file join [file dirname [info script]] scan_order.tcl]
+  estimate_parasitics -placement
+}
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

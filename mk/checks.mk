@@ -12,6 +12,7 @@ STANDIN := $(CHECKS)/standin
 ifeq ($(CHECK_DATA),placed)
 CHECK_SLICE_DEF := $(SLICE)/placed.def
 CHECK_TOP_DEF := $(TOP)/placed.def
+CHECK_TOP_CHAINS := $(TOP)/scan_chains.placed.txt
 FLAT_SLICE_NETLIST := $(STANDIN)/gw_slice.v
 FLAT_TOP_NETLIST := $(STANDIN)/ermenek_gw.v
 FLAT_SLICE_SPEF_slow := $(STANDIN)/gw_slice.spef

@@ -25,6 +25,9 @@ if {[info exists ::env(FLOW_PORT_SKEW)] && $::env(FLOW_PORT_SKEW) eq "1"} {
   # One buffer drove up to 24 pins at 61 ps of slew at TT, against sign-off's 60
   set cts(port_skew_max_pins) 12
 }
+# The chains are wired again after the tree, leaf net by leaf net, since a hop
+# between two leaf nets needs hold buffers at FF (flow/scan_order.tcl)
+set cts(scan_order) 1
 set cts(hold_margin) 8
 # Shift hold keeps a margin for the wires here; after routing, a hold-only
 # stage repairs shift hold again on extracted wires
