@@ -359,12 +359,14 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	  || { tail -20 $(TOP)/logs/eco.log; exit 1; }
 	@grep "^eco: .* swapped" $(TOP)/logs/eco.log
 
-# The listed ECO: changes that mend the last violations that sign-off found
+# The listed ECO: changes that mend the last violations that sign-off found.
+# The list names cells of one layout; a layout built otherwise takes its own.
+TOP_ECO_LIST ?= flow/top/eco.txt
 $(TOP)/eco_list.stamp: $(TOP)/eco.odb FORCE
-	$(call stamp,$@,$(TOP)/eco.odb flow/eco_list.tcl flow/top/eco.txt $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+	$(call stamp,$@,$(TOP)/eco.odb flow/eco_list.tcl $(TOP_ECO_LIST) $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
 $(TOP)/eco_listed.odb: $(TOP)/eco_list.stamp
 	@echo "Listed ECO on ermenek_gw"
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/eco.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_ECO_LIST=flow/top/eco.txt \
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/eco.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_ECO_LIST=$(TOP_ECO_LIST) \
 	  $(PNR_RUN) flow/eco_list.tcl > $(TOP)/logs/eco_list.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/eco_list.log; exit 1; }
 	@grep "^eco list: .* changes" $(TOP)/logs/eco_list.log
