@@ -588,7 +588,9 @@ their models are copies with the cell suffix changed.
 
 ``tests/scan/chain_params.tcl`` reads the chain order that the flow writes at
 each level. It checks that the order names every scan flop of the netlist and
-no other, and writes each chain's length and polarity for the bench. A chain
+no other, and that each chain runs from its ``scan_in`` port through the
+netlist's SI and QN pins, past buffers and inverters, in the order given. It
+then writes each chain's length and polarity for the bench. A chain
 inverts when it holds an odd number of flops, because every scan flop has
 only an inverted output. At the top, chain ``12N+k`` is chain ``k`` of slice
 N, and chains 48 to 59 are the spine's.
@@ -755,4 +757,5 @@ orders:
 
 .. code-block:: sh
 
-   make scan-sim SLICE_NETLIST=build/gw_slice/placed.v TOP_NETLIST=build/ermenek_gw/placed.v
+   make scan-sim SLICE_NETLIST=build/gw_slice/placed.v TOP_NETLIST=build/ermenek_gw/placed.v \
+     TOP_CHAINS=build/ermenek_gw/scan_chains.placed.txt

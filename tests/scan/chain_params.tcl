@@ -53,8 +53,64 @@ proc match_netlist {netlist order_file names} {
   puts "chain_params: every one of the [dict size $flops] scan flops of $netlist is on a chain of $order_file"
 }
 
+# Hold each chain's order to the netlist's wiring, from its scan_in port through
+# buffers and inverters to SI and on from QN, so that a stale order fails too
+proc match_order {netlist order_file chains} {
+  set text [join [read_lines $netlist] " "]
+  set through [dict create]
+  set scan_input [dict create]
+  set scan_output [dict create]
+  foreach statement [split $text ";"] {
+    if {![regexp {^\s*(\w+)\s+\\?(\S+)\s*\((.*)\)\s*$} $statement -> cell name pins]} {
+      continue
+    }
+    set nets [dict create]
+    foreach {all pin net} [regexp -all -inline {\.(\w+)\(\s*\\?([^\s)]+)\s*\)} $pins] {
+      dict set nets $pin $net
+    }
+    if {[string match SDFH* $cell] && [dict exists $nets SI] && [dict exists $nets QN]} {
+      dict lappend scan_input [dict get $nets SI] $name
+      dict set scan_output $name [dict get $nets QN]
+    } elseif {[regexp {^(BUF|INV)} $cell] && [dict exists $nets A] && [dict exists $nets Y]} {
+      dict lappend through [dict get $nets A] [dict get $nets Y]
+    }
+  }
+  dict for {chain names} $chains {
+    set net "scan_in\[$chain\]"
+    set position 0
+    foreach name $names {
+      set found {}
+      set frontier [list $net]
+      set seen [dict create]
+      while {[llength $frontier] && [llength $found] == 0} {
+        set next {}
+        foreach candidate $frontier {
+          if {[dict exists $seen $candidate]} {
+            continue
+          }
+          dict set seen $candidate 1
+          if {[dict exists $scan_input $candidate]} {
+            lappend found {*}[dict get $scan_input $candidate]
+          }
+          if {[dict exists $through $candidate]} {
+            lappend next {*}[dict get $through $candidate]
+          }
+        }
+        set frontier $next
+      }
+      if {$found ne [list $name]} {
+        fail "chain $chain of $order_file has $name at position $position, where $netlist wires [expr {$found eq {} ? {no scan flop} : [join $found {, }]}]"
+      }
+      set net [dict get $scan_output $name]
+      incr position
+    }
+  }
+  puts "chain_params: every chain of $order_file runs in $netlist as it says"
+}
+
 # Read the slice order: chain, position, inversions before the flop, instance
 set slice_names {}
+set slice_order [dict create]
 set slice_length [dict create]
 set slice_invert [dict create]
 foreach line [read_lines $slice_file] {
@@ -72,6 +128,7 @@ foreach line [read_lines $slice_file] {
     fail "chain $chain of $slice_file gives $inversions inversions before position $position"
   }
   lappend slice_names $name
+  dict lappend slice_order $chain $name
   dict set slice_length $chain [expr {$position + 1}]
   dict set slice_invert $chain [expr {($inversions + 1) % 2}]
 }
@@ -84,6 +141,7 @@ if {$slice_chains ne [numbers 0 [llength $slice_chains]]} {
 }
 puts "chain_params: $slice_file holds [llength $slice_chains] chains"
 match_netlist $slice_netlist $slice_file $slice_names
+match_order $slice_netlist $slice_file $slice_order
 
 set lengths {}
 set inverts {}
@@ -100,6 +158,7 @@ if {$top_file eq ""} {
   set top_invert [dict create]
   set top_count [dict create]
   set top_names {}
+  set top_order [dict create]
   set current ""
   foreach line [read_lines $top_file] {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
@@ -112,6 +171,7 @@ if {$top_file eq ""} {
       dict set top_count $chain 0
     } elseif {[regexp {^\s+(\S+)$} $line -> name] && $current ne ""} {
       lappend top_names $name
+      dict lappend top_order $current $name
       dict incr top_count $current
     } else {
       fail "unparsed line in $top_file: $line"
@@ -130,6 +190,7 @@ if {$top_file eq ""} {
   }
   puts "chain_params: $top_file holds [dict size $top_length] chains"
   match_netlist $top_netlist $top_file $top_names
+  match_order $top_netlist $top_file $top_order
 
   # Number the chains as the top's scan ports do
   set per_slice [llength $slice_chains]
