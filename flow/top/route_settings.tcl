@@ -28,10 +28,13 @@ if {[info exists ::env(FLOW_PORT_SKEW)] && $::env(FLOW_PORT_SKEW) eq "1"} {
 # The chains are wired again after the tree, leaf net by leaf net, since a hop
 # between two leaf nets needs hold buffers at FF (flow/scan_order.tcl)
 set cts(scan_order) 1
-set cts(hold_margin) 8
-# Shift hold keeps a margin for the wires here; after routing, a hold-only
-# stage repairs shift hold again on extracted wires
-set cts(shift_hold_margin) 15
+# The hold repairs behind the tree and in shift leave to the repairs on
+# routed wires what those wires add. With 6 and 10 ps in place of 8 and 15,
+# t14 carried 1,144 fewer hold buffers into routing than t13, and flat timing
+# still passed every mode (run record "Scan chains along the clock tree and
+# hold buffers at their cause").
+set cts(hold_margin) 6
+set cts(shift_hold_margin) 10
 
 # Routing, below the grid's M8 and M9
 set route(repair_passes) 10
