@@ -442,3 +442,36 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 75,360
      - 19_signoff_budgets
+   * - t13
+     - f8fda76
+     - top
+     - scan chains wired along the clock tree, with t13's listed ECO (b0cd248); flat timing passes (setup +8.1 ps, hold +4.8 ps); 15,294 hold buffers
+     - -36.7
+     - -580.8
+     - +11.9
+     - not read
+     - 0
+     - 72,326
+     - 20_scan_chains_tree
+   * - e4
+     - as f8fda76, with the hold repairs before routing on the extraction rules' estimates
+     - top
+     - routed; flat timing fails (setup -42.8 ps, hold -1.3 ps); 13,851 hold buffers
+     - +10.7
+     - 0.0
+     - +11.7
+     - not read
+     - not read
+     - 72,165
+     - 20_scan_chains_tree
+   * - t14
+     - 4623489
+     - top
+     - as t13, with hold margins of 6 and 10 ps before routing and no listed ECO; flat timing passes (setup +8.1 ps, hold +2.5 ps); 14,106 hold buffers
+     - -4.3
+     - -4.3
+     - +11.8
+     - not read
+     - 0
+     - 71,386
+     - 20_scan_chains_tree
