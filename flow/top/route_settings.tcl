@@ -29,12 +29,12 @@ if {[info exists ::env(FLOW_PORT_SKEW)] && $::env(FLOW_PORT_SKEW) eq "1"} {
 # between two leaf nets needs hold buffers at FF (flow/scan_order.tcl)
 set cts(scan_order) 1
 # The hold repairs behind the tree and in shift leave to the repairs on
-# routed wires what those wires add. With 6 and 10 ps in place of 8 and 15,
-# t14 carried 1,144 fewer hold buffers into routing than t13, and flat timing
-# still passed every mode (run record "Scan chains along the clock tree and
-# hold buffers at their cause").
-set cts(hold_margin) 6
-set cts(shift_hold_margin) 10
+# routed wires what those wires add. With 4 and 8 ps in place of 8 and 15,
+# t15 carried 2,520 fewer hold buffers into routing than t13, and flat timing
+# passed every mode after a listed ECO of eight registers (run record "Scan
+# chains along the clock tree and hold buffers at their cause").
+set cts(hold_margin) 4
+set cts(shift_hold_margin) 8
 
 # Routing, below the grid's M8 and M9
 set route(repair_passes) 10
