@@ -2,8 +2,8 @@
 =====================================================================
 
 The top of t12c (3372ccf, the layout of the last whole sign-off) carries
-17,804 hold buffers, 7,505 of them from the shift hold stage. Runs t13 and
-t14 start from t12c's placement and the same routed slice, at 4 threads,
+17,804 hold buffers, 7,505 of them from the shift hold stage. Runs t13 to
+t15 start from t12c's placement and the same routed slice, at 4 threads,
 and count the cells that the repairs name ``hold*``. Each buffer is put in
 the class of the worst hold path through it, in the mode where that path is
 worse (``scripts/ports/hold_classes.tcl`` and ``hold_classes.py``).
@@ -122,6 +122,11 @@ the hold delay that a zero slack asks for, the worse mode of the two).
      - 49.5
      - 23.8, 36.9
      - 4.1, 16.2, 23.6
+   * - header data, t15
+     - 4,096
+     - 50.3
+     - 19.8, 32.5
+     - 10.3, 19.9, 27.3
    * - header valid and last, t12c
      - 64
      - 37.5
@@ -147,15 +152,22 @@ the hold delay that a zero slack asks for, the worse mode of the two).
      - 51.5
      - 32.6, 37.2
      - 13.5, 16.0, 19.5
+   * - pass-through, t15
+     - 600
+     - 52.5
+     - 28.6, 33.4
+     - 18.0, 20.6, 23.8
 
 Shift needs about 7 ps more than func on the header paths (22.7 against
 15.4 ps on t12c). Most paths carry one or two buffers more than they need,
 but the least surplus is a few ps, on paths of the same class. A change of
 the clock plan or of a margin moves every path of a class, the worst with
 it, so it can take out only the part of the surplus that the worst path
-does not need. Run t14 takes 2 ps of hold margin from the clock tree stage
-(8 to 6 ps) and 5 ps from the shift hold stage (15 to 10 ps), which the
-routed wires give back (below).
+does not need. Runs t14 and t15 take hold margin from the clock tree stage
+(8 to 6 and 4 ps) and from the shift hold stage (15 to 10 and 8 ps), which
+the routed wires give back (below). The clock plan stays as it is, since
+its input port registers already sit up to 27.8 ps ahead of the mean at
+SS in func on t15, against the window of 37 ps.
 
 The flow reads each mode's constraints before it has wires, so
 ``at_mean_arrival`` picks a register that is at the mean without wires. On
@@ -197,6 +209,15 @@ the clock tree and shift hold stages):
    * - t14: hold margins 6 and 10 ps
      - 8,320
      - 5,746
+   * - t15: hold margins 4 and 8 ps
+     - 7,408
+     - 5,282
+   * - hold margins 4 and 6 ps
+     - 7,408
+     - 5,386
+   * - hold margins 2 and 4 ps
+     - 7,521
+     - 5,858
    * - 13 scan delay stages in place of 9
      - 9,240
      - 7,052
@@ -218,9 +239,12 @@ at FF shift hold (-1.3 ps, ``hdr1_data[455]``), so it was not kept.
 Results
 -------
 
-t14 is t13 with the pre-route hold margins lowered (6 and 10 ps). Its
-layout passes flat timing without a listed ECO, so ``flow/top/eco.txt`` is
-empty again.
+t14 is t13 with the pre-route hold margins lowered to 6 and 10 ps, and
+passes flat timing without a listed ECO. t15 lowers them to 4 and 8 ps. Its
+flat timing met setup by only +4.9 ps, on slice pins to the north sideband
+and payload registers, whose paths hold SLVT cells alone. Its listed ECO
+(``flow/top/eco.txt``) moves those eight registers to LVT for their shorter
+setup time.
 
 .. list-table:: Hold buffers by stage
    :header-rows: 1
@@ -229,18 +253,22 @@ empty again.
      - t12c
      - t13
      - t14
+     - t15
    * - clock tree stage
      - 10,475
      - 9,163
      - 8,320
+     - 7,408
    * - shift hold stage
      - 7,505
      - 6,047
      - 5,746
+     - 5,282
    * - final database
      - 17,804
      - 15,294
      - 14,106
+     - 12,793
 
 .. list-table:: Hold buffers of the final database by class
    :header-rows: 1
@@ -249,36 +277,40 @@ empty again.
      - t12c
      - t13
      - t14
+     - t15
    * - header inputs to their registers
      - 9,705
      - 10,032
      - 9,312
+     - 7,980
    * - pass-through inputs to their registers
      - 1,969
      - 2,061
      - 1,989
+     - 2,011
    * - chain hops
      - 3,745
      - 767
      - 452
+     - 456
    * - bus domain to core, in shift
      - 2,034
      - 2,034
+     - 2,043
      - 2,043
    * - registers to output ports
      - 150
      - 154
      - 150
+     - 147
    * - slice pins, registers, other inputs
      - 201
      - 246
      - 160
+     - 156
 
-In t14's shift hold stage the chain hops take 55 buffers (t12c: 2,146), the
-input ports 3,478, the bus domain 2,043 and the output ports 150. On t14's
-final database the header data paths are given 49.5 ps at FF (median),
-need 23.8 ps, and keep a surplus of 4.1 ps at least and 23.6 ps at the
-median.
+In t15's shift hold stage the chain hops take 23 buffers (t12c: 2,146), the
+input ports 3,044, the bus domain 2,043 and the output ports 147.
 
 .. list-table:: Timing (ps)
    :header-rows: 1
@@ -287,34 +319,41 @@ median.
      - t12c
      - t13, with its listed ECO
      - t14
+     - t15, with its listed ECO
    * - flow, final: setup / hold
      - -1.4 / +12.1
      - -3.8 / +12.6
      - +4.7 / +12.1
+     - +3.8 / +11.3
    * - flat timing, func at SS: setup
      - +6.4
      - +8.1
      - +8.1
+     - +7.8
    * - flat timing, func at FF: hold
      - +2.3
+     - +4.8
      - +4.8
      - +4.8
    * - flat timing, shift at SS and FF: hold
      - +16.7, +3.0
      - +16.7, +4.8
      - +2.5, +4.8
+     - +16.7, +4.8
 
 The flow's -3.8 ps on t13 is ``scan_out[47]`` under its 740.7 ps bound,
 timed through the slice's view, and flat timing passes it. t14's worst
-setup in flat timing is inside the slices, as on t12c. Its worst hold is
-``scan_in[59]`` to ``u_ahb.stage[66]/SI``, the bus chain's new first flop,
-at SS in shift. ``make scan-sim`` (with the order traced), ``make
-check-floorplan-top`` and the routing check pass on t14.
+hold is ``scan_in[59]`` to ``u_ahb.stage[66]/SI``, the bus chain's new
+first flop, at SS in shift. On t14 and t15 ``make scan-sim`` (with the
+order traced), ``make check-floorplan-top``, the routing check and ``make
+top-equiv`` pass.
 
 What was not run
 ----------------
 
-No sign-off run was made on t13 or t14, so the port window, the clock pin
+No sign-off run was made on t13 to t15, so the port window, the clock pin
 slew and sign-off's own slack are unmeasured on them. The clock plan is
-unchanged, and the reordered chains move no clock pin. The top's GDS was
+unchanged, and the reordered chains move no clock pin. On the flow's own
+extraction of t15 the input port registers sit 27.8 to 9.3 ps ahead of the
+mean at SS in func (``scripts/ports/port_runs.sh``). The top's GDS was
 not written again. The slice is unchanged.

@@ -475,3 +475,14 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 71,386
      - 20_scan_chains_tree
+   * - t15
+     - 5cfab65
+     - top
+     - as t14, with hold margins of 4 and 8 ps before routing and t15's listed ECO (eight registers to LVT); flat timing passes (setup +7.8 ps, hold +4.8 ps); 12,793 hold buffers
+     - -4.8
+     - -4.8
+     - +12.0
+     - not read
+     - 0
+     - 70,253
+     - 20_scan_chains_tree
