@@ -25,7 +25,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# Late clock arrival of a flop
+# Find the late clock arrival of a flop
 proc scan_order_arrival {inst} {
   set pin [get_pins -quiet "[string map {\\ \\\\} [$inst getName]]/CLK"]
   set arrival [get_property $pin arrival_max_rise]
