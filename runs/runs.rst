@@ -442,7 +442,7 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 75,360
      - 19_signoff_budgets
-   * - t13
+   * - x1
      - 79e79db
      - top
      - rebuilt around the slice's views from OpenROAD's extraction of the same slice; stopped at the listed ECO, whose names no longer fit
@@ -453,3 +453,47 @@ the SRAMs' typical-only views are estimates.
      - 0
      - not counted
      - 20_correlation
+   * - t13
+     - f8fda76
+     - top
+     - scan chains wired along the clock tree, with t13's listed ECO (b0cd248); flat timing passes (setup +8.1 ps, hold +4.8 ps); 15,294 hold buffers
+     - -36.7
+     - -580.8
+     - +11.9
+     - not read
+     - 0
+     - 72,326
+     - 21_scan_chains_tree
+   * - e4
+     - as f8fda76, with the hold repairs before routing on the extraction rules' estimates
+     - top
+     - routed; flat timing fails (setup -42.8 ps, hold -1.3 ps); 13,851 hold buffers
+     - +10.7
+     - 0.0
+     - +11.7
+     - not read
+     - not read
+     - 72,165
+     - 21_scan_chains_tree
+   * - t14
+     - 4623489
+     - top
+     - as t13, with hold margins of 6 and 10 ps before routing and no listed ECO; flat timing passes (setup +8.1 ps, hold +2.5 ps); 14,106 hold buffers
+     - -4.3
+     - -4.3
+     - +11.8
+     - not read
+     - 0
+     - 71,386
+     - 21_scan_chains_tree
+   * - t15
+     - 5cfab65
+     - top
+     - as t14, with hold margins of 4 and 8 ps before routing and t15's listed ECO (eight registers to LVT); flat timing passes (setup +7.8 ps, hold +4.8 ps); 12,793 hold buffers
+     - -4.8
+     - -4.8
+     - +12.0
+     - not read
+     - 0
+     - 70,253
+     - 21_scan_chains_tree
