@@ -1,4 +1,4 @@
-20: Scan chains along the clock tree and hold buffers at their cause
+21: Scan chains along the clock tree and hold buffers at their cause
 =====================================================================
 
 The top of t12c (3372ccf, the layout of the last whole sign-off) carries
