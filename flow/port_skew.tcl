@@ -1,19 +1,4 @@
 # Clock the input port registers ahead of the others
-#
-# The input delays count from a register at the mean clock arrival, at its
-# early arrival, while an input port register captures at its own late
-# arrival. The derate on the whole latency then asks every input path for
-# hold buffers. Here every register clock pin that is not an input port
-# register's, and every slice clock pin, moves behind one delay buffer on
-# its leaf net, so that the input port registers sit ahead of the mean and
-# the others a little after it. Sign-off's clocks check bounds how far.
-#
-# Sourced by the clock tree stage after the tree is built, with the
-# constraints read, and with FLOW_FANOUT_HOOK naming the fan-out walk.
-# Settings: cts(port_skew_cell), cts(port_skew_inputs) (port patterns whose
-# data fan-in marks an input port register), cts(port_skew_macros) (masters
-# whose clock pins move with the others) and cts(port_skew_max_pins) (the
-# most pins that one delay buffer drives).
 
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $cts(port_skew_cell)]
@@ -68,6 +53,9 @@ foreach pin [all_registers -clock_pins] {
   }
   dict lappend loads_of [$net getName] $iterm
 }
+# Move the slices' clock pins with the others. Paths from the spine's input
+# port registers into slice pins then lose hold by the whole buffer delay,
+# which the hold repair behind the tree has to make up.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $cts(port_skew_macros)} {
     foreach iterm [$inst getITerms] {
