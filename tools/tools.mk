@@ -28,6 +28,9 @@ FLOW_HOLD_REPAIR_HOOK := tools/hooks/repair_routed_hold.tcl
 # The same repair for slew and capacitance alone, which the slice's scan enable repair sources
 FLOW_DESIGN_REPAIR_HOOK := tools/hooks/repair_routed_design.tcl
 
+# The router's trials of edits on a routed database, which the hold buffer recovery sources
+FLOW_TRIAL_HOOK := tools/hooks/edit_trial.tcl
+
 # Wire estimates from the extraction rules, for timing a placed level as the routed wires will time
 FLOW_ESTIMATE_HOOK := tools/hooks/estimate_rules.tcl
 # The registers that ports reach, by the layout tool's fan-out walk (clock plan of the top)
