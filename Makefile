@@ -9,7 +9,7 @@ SLICE := $(BUILD)/gw_slice
 TOP := $(BUILD)/ermenek_gw
 VIEWS := $(SLICE)/views
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-scan-repair slice-eco slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-eco top-finish slice-gds top-gds \
+.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-scan-repair slice-recover slice-eco slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-recover top-eco top-finish slice-gds top-gds \
   check-floorplan check-floorplan-top pictures drop-maps signoff-csv handoff signoff release ci clean FORCE
 all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
@@ -21,6 +21,7 @@ slice-cts: $(SLICE)/cts.odb
 slice-route: $(SLICE)/routed.odb
 slice-repair: $(SLICE)/repaired.odb
 slice-scan-repair: $(SLICE)/scan_repaired.odb
+slice-recover: $(SLICE)/recovered.odb
 slice-eco: $(SLICE)/eco.odb
 slice-finish: $(SLICE)/final.odb
 top-synth: $(TOP)/synth.v
@@ -32,6 +33,7 @@ top-timing: $(TOP)/timing.func.txt $(TOP)/timing.mbist.txt
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/routed.odb
 top-repair: $(TOP)/repaired.odb
+top-recover: $(TOP)/recovered.odb
 top-eco: $(TOP)/eco.odb
 top-finish: $(TOP)/final.odb
 check-floorplan-top: $(TOP)/floorplan.checked
@@ -179,12 +181,25 @@ $(SLICE)/scan_repaired.odb: $(SLICE)/scan_repair.stamp
 	  $(PNR_RUN) flow/route_repair.tcl > $(SLICE)/logs/scan_repair.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/scan_repair.log; exit 1; }
 
+# Hold buffers that the routed wires no longer need, taken out where every
+# mode keeps the routing margins, and their nets routed again
+SLICE_MODE_SDCS := func constraints/gw_slice.func.sdc mbist constraints/gw_slice.mbist.sdc shift constraints/gw_slice.shift.sdc
+SLICE_RECOVER := flow/hold_recover.tcl flow/read_modes.tcl $(FLOW_TRIAL_HOOK) flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+$(SLICE)/recover.stamp: $(SLICE)/scan_repaired.odb FORCE
+	$(call stamp,$@,$(SLICE)/scan_repaired.odb $(SLICE_RECOVER) $(filter %.sdc,$(SLICE_MODE_SDCS)) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(SLICE)/recovered.odb: $(SLICE)/recover.stamp
+	@echo "Recovering hold buffers of gw_slice"
+	@$(STAGE_ENV) FLOW_TRIAL_HOOK=$(FLOW_TRIAL_HOOK) FLOW_MODE_SDCS="$(SLICE_MODE_SDCS)" FLOW_INPUT=$(SLICE)/scan_repaired.odb \
+	  FLOW_OUTPUT=$@ $(PNR_RUN) flow/hold_recover.tcl > $(SLICE)/logs/recover.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/recover.log; exit 1; }
+	@grep "^recover: .* removed" $(SLICE)/logs/recover.log
+
 SLICE_ECO := flow/eco_slew.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
-$(SLICE)/eco.stamp: $(SLICE)/scan_repaired.odb FORCE
-	$(call stamp,$@,$(SLICE)/scan_repaired.odb $(SLICE_ECO) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
+$(SLICE)/eco.stamp: $(SLICE)/recovered.odb FORCE
+	$(call stamp,$@,$(SLICE)/recovered.odb $(SLICE_ECO) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
 $(SLICE)/eco.odb: $(SLICE)/eco.stamp
 	@echo "Slew ECO on gw_slice"
-	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/scan_repaired.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ \
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/recovered.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ \
 	  $(PNR_RUN) flow/eco_slew.tcl > $(SLICE)/logs/eco.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/eco.log; exit 1; }
 	@grep "^eco: .* swapped" $(SLICE)/logs/eco.log
@@ -334,25 +349,22 @@ $(TOP)/shift_repaired.odb: $(TOP)/shift_repair.stamp
 	  $(PNR_RUN) flow/route_repair.tcl > $(TOP)/logs/shift_repair.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/shift_repair.log; exit 1; }
 
-# Hold buffers out of the paths that miss setup where hold allows, and their
-# nets routed again
-$(TOP)/unhold.stamp: $(TOP)/shift_repaired.odb FORCE
-	$(call stamp,$@,$(TOP)/shift_repaired.odb flow/eco_unhold.tcl constraints/ermenek_gw.shift.sdc $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
-$(TOP)/unheld.odb: $(TOP)/unhold.stamp
-	@echo "Hold buffer ECO on ermenek_gw"
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/shift_repaired.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
-	  FLOW_UNHOLD_LIST=$(TOP)/unhold.func.txt $(PNR_RUN) flow/eco_unhold.tcl > $(TOP)/logs/unhold.func.log 2>&1 \
-	  || { tail -20 $(TOP)/logs/unhold.func.log; exit 1; }
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/shift_repaired.odb FLOW_SDC=constraints/ermenek_gw.shift.sdc FLOW_OUTPUT=$@ \
-	  FLOW_UNHOLD_CHOSEN=$(TOP)/unhold.func.txt $(PNR_RUN) flow/eco_unhold.tcl > $(TOP)/logs/unhold.log 2>&1 \
-	  || { tail -20 $(TOP)/logs/unhold.log; exit 1; }
-	@grep "^unhold: .* removed" $(TOP)/logs/unhold.log
+# Hold buffers that the routed wires no longer need, as in the slice
+TOP_MODE_SDCS := func constraints/ermenek_gw.func.sdc mbist constraints/ermenek_gw.mbist.sdc shift constraints/ermenek_gw.shift.sdc
+$(TOP)/recover.stamp: $(TOP)/shift_repaired.odb FORCE
+	$(call stamp,$@,$(TOP)/shift_repaired.odb flow/hold_recover.tcl flow/read_modes.tcl $(FLOW_TRIAL_HOOK) $(filter %.sdc,$(TOP_MODE_SDCS)) $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/recovered.odb: $(TOP)/recover.stamp
+	@echo "Recovering hold buffers of ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_TRIAL_HOOK=$(FLOW_TRIAL_HOOK) FLOW_MODE_SDCS="$(TOP_MODE_SDCS)" FLOW_INPUT=$(TOP)/shift_repaired.odb \
+	  FLOW_OUTPUT=$@ $(PNR_RUN) flow/hold_recover.tcl > $(TOP)/logs/recover.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/recover.log; exit 1; }
+	@grep "^recover: .* removed" $(TOP)/logs/recover.log
 
-$(TOP)/eco.stamp: $(TOP)/unheld.odb FORCE
-	$(call stamp,$@,$(TOP)/unheld.odb flow/eco_slew.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+$(TOP)/eco.stamp: $(TOP)/recovered.odb FORCE
+	$(call stamp,$@,$(TOP)/recovered.odb flow/eco_slew.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	@echo "Slew ECO on ermenek_gw"
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/unheld.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/recovered.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
 	  $(PNR_RUN) flow/eco_slew.tcl > $(TOP)/logs/eco.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/eco.log; exit 1; }
 	@grep "^eco: .* swapped" $(TOP)/logs/eco.log

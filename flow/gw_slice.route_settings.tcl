@@ -35,6 +35,18 @@ set route(eco_setup_margin) 8
 # Flat timing reads hold inside the slice a few ps worse than the slice alone.
 set route(hold_margin) 8
 set route(repair_rounds) 3
+# Hold buffer recovery: the choice keeps this much above the hold margin,
+# since the joined nets are routed only after it
+set route(recover_guard) 1
+# An endpoint that was under a margin already may lose this much to the
+# rerouted nets beside its path; 0.7 ps was seen on a slice path that no
+# removed buffer touched
+set route(recover_tolerance) 1
+set route(recover_rounds) 4
+# Each pass chooses again on the routed wires of the last, until one finds
+# fewer buffers than this
+set route(recover_passes) 4
+set route(recover_least) 20
 # Sign-off read 490 ps on a long net that the repair on routed wires took to
 # be within the library's 320 ps, so the repairs aim lower
 set route(max_slew) 250

@@ -45,9 +45,18 @@ set route(setup_margin) 10
 # t9), so the repairs on routed wires keep 12 ps of hold
 set route(hold_margin) 12
 set route(repair_rounds) 3
-# Hold buffers come out of the paths that end under this setup slack where
-# hold allows (flow/eco_unhold.tcl)
-set route(unhold_setup_margin) 10
+# Hold buffer recovery: the choice keeps this much above the hold margin,
+# since the joined nets are routed only after it
+set route(recover_guard) 1
+# An endpoint that was under a margin already may lose this much to the
+# rerouted nets beside its path; 0.7 ps was seen on a slice path that no
+# removed buffer touched
+set route(recover_tolerance) 1
+set route(recover_rounds) 4
+# Each pass chooses again on the routed wires of the last, until one finds
+# fewer buffers than this
+set route(recover_passes) 4
+set route(recover_least) 20
 # Sign-off read 490 ps on a long net that the repair on routed wires took to
 # be within the library's 320 ps, so the repairs aim lower
 set route(max_slew) 250
