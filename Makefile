@@ -9,7 +9,7 @@ SLICE := $(BUILD)/gw_slice
 TOP := $(BUILD)/ermenek_gw
 VIEWS := $(SLICE)/views
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-scan-repair slice-recover slice-eco slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-recover top-eco top-finish slice-gds top-gds \
+.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-scan-repair slice-recover slice-eco slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-recover top-eco top-eco-timing top-finish slice-gds top-gds \
   check-floorplan check-floorplan-top pictures drop-maps signoff-csv handoff signoff release ci clean FORCE
 all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
@@ -35,6 +35,7 @@ top-route: $(TOP)/routed.odb
 top-repair: $(TOP)/repaired.odb
 top-recover: $(TOP)/recovered.odb
 top-eco: $(TOP)/eco.odb
+top-eco-timing: $(TOP)/eco_timed.odb
 top-finish: $(TOP)/final.odb
 check-floorplan-top: $(TOP)/floorplan.checked
 
@@ -369,21 +370,33 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	  || { tail -20 $(TOP)/logs/eco.log; exit 1; }
 	@grep "^eco: .* swapped" $(TOP)/logs/eco.log
 
-# The listed ECO: changes that mend the last violations that sign-off found
-$(TOP)/eco_list.stamp: $(TOP)/eco.odb FORCE
-	$(call stamp,$@,$(TOP)/eco.odb flow/eco_list.tcl flow/top/eco.txt $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
-$(TOP)/eco_listed.odb: $(TOP)/eco_list.stamp
-	@echo "Listed ECO on ermenek_gw"
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/eco.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_ECO_LIST=flow/top/eco.txt \
-	  $(PNR_RUN) flow/eco_list.tcl > $(TOP)/logs/eco_list.log 2>&1 \
-	  || { tail -20 $(TOP)/logs/eco_list.log; exit 1; }
-	@grep "^eco list: .* changes" $(TOP)/logs/eco_list.log
+# Endpoints under the routing margins in the level's own timing, mended by
+# faster flavours and buffers; the stage fails on any that stays under
+$(TOP)/eco_timing.stamp: $(TOP)/eco.odb FORCE
+	$(call stamp,$@,$(TOP)/eco.odb flow/eco_timing.tcl flow/read_modes.tcl $(FLOW_TRIAL_HOOK) $(filter %.sdc,$(TOP_MODE_SDCS)) $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/eco_timed.odb: $(TOP)/eco_timing.stamp
+	@echo "Timing ECO on ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_TRIAL_HOOK=$(FLOW_TRIAL_HOOK) FLOW_MODE_SDCS="$(TOP_MODE_SDCS)" FLOW_INPUT=$(TOP)/eco.odb FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/eco_timing.tcl > $(TOP)/logs/eco_timing.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/eco_timing.log; exit 1; }
+	@grep "^eco: .* cells swapped" $(TOP)/logs/eco_timing.log | tail -1
 
-$(TOP)/finish.stamp: $(TOP)/eco_listed.odb FORCE
-	$(call stamp,$@,$(TOP)/eco_listed.odb flow/finish.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+# The timing ECO must fail where an endpoint stays under its margin: one round
+# on the top against a setup margin longer than the core period
+ECO_BROKEN := $(BUILD)/eco_broken
+.PHONY: eco-broken
+eco-broken: $(TOP)/eco.odb
+	@rm -rf $(ECO_BROKEN)
+	@mkdir -p $(ECO_BROKEN)
+	@$(TOP_STAGE_ENV) FLOW_TRIAL_HOOK=$(FLOW_TRIAL_HOOK) FLOW_MODE_SDCS="$(TOP_MODE_SDCS)" FLOW_INPUT=$(TOP)/eco.odb \
+	  FLOW_OUTPUT=$(ECO_BROKEN)/eco_timed.odb FLOW_ECO_MARGINS="800 12 1" \
+	  scripts/checks/expect_failure.sh $(ECO_BROKEN) eco_timing "under 800 ps of setup" $(PNR_RUN) flow/eco_timing.tcl
+
+$(TOP)/finish.stamp: $(TOP)/eco_timed.odb FORCE
+	$(call stamp,$@,$(TOP)/eco_timed.odb flow/finish.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
 $(TOP)/final.odb: $(TOP)/finish.stamp
 	@echo "Filling and extracting ermenek_gw"
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/eco_listed.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(TOP)/final.def \
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/eco_timed.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(TOP)/final.def \
 	  FLOW_SPEF=$(TOP)/final.spef \
 	  $(PNR_RUN) flow/finish.tcl > $(TOP)/logs/finish.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/finish.log; exit 1; }

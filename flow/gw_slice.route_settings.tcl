@@ -47,6 +47,13 @@ set route(recover_rounds) 4
 # fewer buffers than this
 set route(recover_passes) 4
 set route(recover_least) 20
+# Timing ECO: cells on paths under the setup margin move to faster flavours,
+# endpoints under the hold margin get a buffer ahead of them
+set route(eco_rounds) 4
+set route(eco_hold_cell) BUFx2_ASAP7_75t_R
+set route(eco_shield_cell) BUFx4_ASAP7_75t_L
+# A load goes behind that buffer only with this much setup slack above the margin
+set route(eco_shield_slack) 30
 # Sign-off read 490 ps on a long net that the repair on routed wires took to
 # be within the library's 320 ps, so the repairs aim lower
 set route(max_slew) 250

@@ -1,0 +1,173 @@
+# Timing ECO on a routed level, before fill
+
+source $::env(FLOW_SETTINGS)
+source $::env(FLOW_ROUTE_SETTINGS)
+source $::env(FLOW_TRIAL_HOOK)
+set setup_margin $route(setup_margin)
+set hold_margin $route(hold_margin)
+set rounds $route(eco_rounds)
+if {[info exists ::env(FLOW_ECO_MARGINS)]} {
+  lassign $::env(FLOW_ECO_MARGINS) setup_margin hold_margin rounds
+}
+
+source [file join [file dirname [info script]] read_modes.tcl]
+
+set faster {_R _L _L _SL}
+set hold_cell $route(eco_hold_cell)
+set shield_cell $route(eco_shield_cell)
+
+# Move a cell to the next faster flavour; 1 if it moved. A kept port buffer
+# stays, in its faster flavour.
+proc make_faster {inst} {
+  global faster
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t)(_R|_L)$} $master -> stem flavour]} {
+    return 0
+  }
+  set target $stem[dict get $faster $flavour]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $target]
+  $inst setDoNotTouch $kept
+  if {[[$inst getMaster] getName] ne $target} {
+    error "eco: [$inst getName] stayed $master"
+  }
+  return 1
+}
+
+# Location of an instance in microns
+proc location {inst} {
+  global block
+  set box [$inst getBBox]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  return [list [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}]]
+}
+
+# The instance of a pin's full name in the timer, or NULL for a port
+proc pin_inst {pin} {
+  global block
+  set slash [string last / $pin]
+  if {$slash < 0} {
+    return NULL
+  }
+  return [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+}
+
+report_scenes "eco: before"
+set swapped 0
+set holds 0
+set shields 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set setup_ends [under_margin max $setup_margin]
+  set hold_ends [under_margin min $hold_margin]
+  puts "eco: round $round, [dict size $setup_ends] endpoints under $setup_margin ps of setup, [dict size $hold_ends] under $hold_margin ps of hold"
+  if {[dict size $setup_ends] == 0 && [dict size $hold_ends] == 0} {
+    break
+  }
+
+  # Setup: every cell on the worst path to a faster flavour. Where none can
+  # move, a buffer takes the other loads off the most loaded net of the path.
+  set shield_pins {}
+  array unset seen
+  dict for {end entry} $setup_ends {
+    set path [lindex $entry 1]
+    set moved 0
+    foreach point [get_property $path points] {
+      set inst [pin_inst [get_full_name [get_property $point pin]]]
+      if {$inst ne "NULL" && ![info exists seen([$inst getName])]} {
+        set seen([$inst getName]) 1
+        incr moved [make_faster $inst]
+      }
+    }
+    incr swapped $moved
+    if {$moved == 0} {
+      lappend shield_pins $end
+      puts [format "eco: setup %.1f ps at %s, no cell on its path to swap" [lindex $entry 0] $end]
+      report_checks -path_delay max -to [get_pins $end] -fields {cap slew} -digits 1
+    }
+  }
+
+  # Hold: a buffer ahead of each endpoint that misses, beside it
+  set edits [expr {[dict size $hold_ends] > 0 || [llength $shield_pins] > 0}]
+  if {$edits} {
+    trial_begin
+  }
+  dict for {end entry} $hold_ends {
+    set load [pin_inst $end]
+    if {$load eq "NULL"} {
+      error "eco: hold miss at port $end, which takes no buffer here"
+    }
+    set added [insert_buffer -load_pins [get_pins $end] -buffer_cell [lindex [get_lib_cells $hold_cell] 0] \
+      -buffer_name eco_hold$holds -net_name eco_hold${holds}_net -location [location $load]]
+    if {$added eq ""} {
+      error "eco: no buffer went in ahead of $end"
+    }
+    set name [get_full_name $added]
+    puts "eco: $name ($hold_cell) ahead of $end"
+    incr holds
+  }
+
+  # Setup paths with nothing left to swap: the other loads of the path's
+  # most loaded net, where they have setup slack to give, move behind a buffer
+  foreach end $shield_pins {
+    set path [lindex [dict get $setup_ends $end] 1]
+    set best ""
+    set best_loads {}
+    foreach point [get_property $path points] {
+      set pin [get_pins -quiet [get_full_name [get_property $point pin]]]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {[info exists shielded([get_full_name $net])]} {
+        continue
+      }
+      set others {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set load_slack [get_property $load slack_max]
+        if {[get_full_name $load] ne [get_full_name $pin] && $load_slack ne "INF" && $load_slack >= $setup_margin + $route(eco_shield_slack)} {
+          lappend others $load
+        }
+      }
+      if {[llength $others] > [llength $best_loads]} {
+        set best [get_full_name $pin]
+        set best_loads $others
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: setup at $end has no cell to swap and no net with loads to spare"
+      continue
+    }
+    set shielded([get_full_name [get_nets -of_objects [get_pins $best]]]) 1
+    set added [insert_buffer -load_pins $best_loads -buffer_cell [lindex [get_lib_cells $shield_cell] 0] \
+      -buffer_name eco_shield$shields -net_name eco_shield${shields}_net -location [location [pin_inst $best]]]
+    if {$added eq ""} {
+      error "eco: no buffer went in beside $best"
+    }
+    set name [get_full_name $added]
+    puts "eco: $name ($shield_cell) takes [llength $best_loads] loads off the net of $best"
+    incr shields
+  }
+  if {$edits} {
+    puts "eco: round $round, [trial_route] router markers"
+    trial_keep
+  }
+  puts "eco: round $round, $swapped cells swapped, $holds hold buffers, $shields shield buffers so far"
+}
+
+# Fail while any endpoint stays under a margin, so that no layout slips by
+set setup_ends [under_margin max $setup_margin]
+set hold_ends [under_margin min $hold_margin]
+report_scenes "eco: after"
+puts "eco: $swapped cells swapped, $holds hold buffers, $shields shield buffers"
+if {[dict size $setup_ends] > 0 || [dict size $hold_ends] > 0} {
+  foreach {kind ends} [list setup $setup_ends hold $hold_ends] {
+    foreach end [lrange [dict keys $ends] 0 19] {
+      puts [format "eco: %s %.1f ps at %s" $kind [lindex [dict get $ends $end] 0] $end]
+    }
+  }
+  puts "FAILED eco_timing: [dict size $setup_ends] endpoints under $setup_margin ps of setup and [dict size $hold_ends] under $hold_margin ps of hold remain"
+  exit 1
+}
+check_placement
+write_db $::env(FLOW_OUTPUT)
