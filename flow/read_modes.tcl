@@ -34,6 +34,15 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 extract_for_timing
 set block [ord::get_db_block]
 
+# Read the modes again on the extracted wires. Their port delays count from
+# the mean clock arrival, which the parasitics move, and sign-off reads its
+# constraints after extraction.
+foreach {mode sdc} $::env(FLOW_MODE_SDCS) {
+  read_sdc -mode $mode $sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
 # Worst path through a pin over every scene, or "" where none is timed
 proc worst_path {pin delay} {
   set worst ""
