@@ -9,7 +9,7 @@ SLICE := $(BUILD)/gw_slice
 TOP := $(BUILD)/ermenek_gw
 VIEWS := $(SLICE)/views
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-scan-repair slice-recover slice-eco slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-recover top-eco top-eco-timing top-finish slice-gds top-gds \
+.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-scan-repair slice-eco slice-recover slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-recover top-eco top-eco-timing top-finish slice-gds top-gds \
   check-floorplan check-floorplan-top pictures drop-maps signoff-csv handoff signoff release ci clean FORCE
 all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
@@ -182,35 +182,37 @@ $(SLICE)/scan_repaired.odb: $(SLICE)/scan_repair.stamp
 	  $(PNR_RUN) flow/route_repair.tcl > $(SLICE)/logs/scan_repair.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/scan_repair.log; exit 1; }
 
-# Hold buffers that the routed wires no longer need, taken out where every
-# mode keeps the routing margins, and their nets routed again
-SLICE_MODE_SDCS := func constraints/gw_slice.func.sdc mbist constraints/gw_slice.mbist.sdc shift constraints/gw_slice.shift.sdc
-SLICE_RECOVER := flow/hold_recover.tcl flow/read_modes.tcl $(FLOW_TRIAL_HOOK) flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
-$(SLICE)/recover.stamp: $(SLICE)/scan_repaired.odb FORCE
-	$(call stamp,$@,$(SLICE)/scan_repaired.odb $(SLICE_RECOVER) $(filter %.sdc,$(SLICE_MODE_SDCS)) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
-$(SLICE)/recovered.odb: $(SLICE)/recover.stamp
-	@echo "Recovering hold buffers of gw_slice"
-	@$(STAGE_ENV) FLOW_TRIAL_HOOK=$(FLOW_TRIAL_HOOK) FLOW_MODE_SDCS="$(SLICE_MODE_SDCS)" FLOW_INPUT=$(SLICE)/scan_repaired.odb \
-	  FLOW_OUTPUT=$@ $(PNR_RUN) flow/hold_recover.tcl > $(SLICE)/logs/recover.log 2>&1 \
-	  || { tail -20 $(SLICE)/logs/recover.log; exit 1; }
-	@grep "^recover: .* removed" $(SLICE)/logs/recover.log
-
 SLICE_ECO := flow/eco_slew.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
-$(SLICE)/eco.stamp: $(SLICE)/recovered.odb FORCE
-	$(call stamp,$@,$(SLICE)/recovered.odb $(SLICE_ECO) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
+$(SLICE)/eco.stamp: $(SLICE)/scan_repaired.odb FORCE
+	$(call stamp,$@,$(SLICE)/scan_repaired.odb $(SLICE_ECO) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
 $(SLICE)/eco.odb: $(SLICE)/eco.stamp
 	@echo "Slew ECO on gw_slice"
-	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/recovered.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ \
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/scan_repaired.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ \
 	  $(PNR_RUN) flow/eco_slew.tcl > $(SLICE)/logs/eco.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/eco.log; exit 1; }
 	@grep "^eco: .* swapped" $(SLICE)/logs/eco.log
 
+# Hold buffers that the routed wires no longer need, taken out where every
+# mode keeps the routing margins, and their nets routed again. It follows the
+# ECO, whose swaps to faster flavours take hold slack: on run t13 they took
+# the slice's hold at FF from 8.4 to 4.0 ps behind the recovery.
+SLICE_MODE_SDCS := func constraints/gw_slice.func.sdc mbist constraints/gw_slice.mbist.sdc shift constraints/gw_slice.shift.sdc
+SLICE_RECOVER := flow/hold_recover.tcl flow/read_modes.tcl $(FLOW_TRIAL_HOOK) flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+$(SLICE)/recover.stamp: $(SLICE)/eco.odb FORCE
+	$(call stamp,$@,$(SLICE)/eco.odb $(SLICE_RECOVER) $(filter %.sdc,$(SLICE_MODE_SDCS)) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(SLICE)/recovered.odb: $(SLICE)/recover.stamp
+	@echo "Recovering hold buffers of gw_slice"
+	@$(STAGE_ENV) FLOW_TRIAL_HOOK=$(FLOW_TRIAL_HOOK) FLOW_MODE_SDCS="$(SLICE_MODE_SDCS)" FLOW_INPUT=$(SLICE)/eco.odb \
+	  FLOW_OUTPUT=$@ $(PNR_RUN) flow/hold_recover.tcl > $(SLICE)/logs/recover.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/recover.log; exit 1; }
+	@grep "^recover: .* removed" $(SLICE)/logs/recover.log
+
 SLICE_FINISH := flow/finish.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
-$(SLICE)/finish.stamp: $(SLICE)/eco.odb FORCE
-	$(call stamp,$@,$(SLICE)/eco.odb $(SLICE_FINISH) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
+$(SLICE)/finish.stamp: $(SLICE)/recovered.odb FORCE
+	$(call stamp,$@,$(SLICE)/recovered.odb $(SLICE_FINISH) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
 $(SLICE)/final.odb: $(SLICE)/finish.stamp
 	@echo "Filling and extracting gw_slice"
-	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/eco.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(SLICE)/final.def \
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/recovered.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(SLICE)/final.def \
 	  FLOW_SPEF=$(SLICE)/final.spef \
 	  $(PNR_RUN) flow/finish.tcl > $(SLICE)/logs/finish.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/finish.log; exit 1; }
