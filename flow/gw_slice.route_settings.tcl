@@ -38,9 +38,9 @@ set route(repair_rounds) 3
 # Hold buffer recovery: the choice keeps this much above the hold margin,
 # since the joined nets are routed only after it
 set route(recover_guard) 1
-# An endpoint that was under a margin already may lose this much to the
-# rerouted nets beside its path; 0.7 ps was seen on a slice path that no
-# removed buffer touched
+# An endpoint within this much of a margin, or under it, may lose this much
+# to the rerouted nets beside its path; 0.7 ps was seen on a slice path that
+# no removed buffer touched
 set route(recover_tolerance) 1
 set route(recover_rounds) 4
 # Each pass chooses again on the routed wires of the last, until one finds

@@ -9,7 +9,9 @@ set guard $route(recover_guard)
 
 source [file join [file dirname [info script]] read_modes.tcl]
 
-# Endpoints that an edit took under a margin, or further under it, and their paths
+# Endpoints that an edit took under a margin, or further under it, and their
+# paths. The endpoints before are those within the tolerance of the margin
+# or under it, so an endpoint that loses less than the tolerance is no miss.
 proc new_misses {before after margin} {
   set misses [dict create]
   dict for {end entry} $after {
@@ -26,9 +28,9 @@ proc new_misses {before after margin} {
 }
 
 report_scenes "recover: before"
-set hold_before [under_margin min $hold_margin]
-set setup_before [under_margin max $setup_margin]
-puts "recover: before, [dict size $hold_before] endpoints under $hold_margin ps of hold, [dict size $setup_before] under $setup_margin ps of setup"
+set hold_before [under_margin min [expr {$hold_margin + $route(recover_tolerance)}]]
+set setup_before [under_margin max [expr {$setup_margin + $route(recover_tolerance)}]]
+puts "recover: before, [dict size $hold_before] endpoints under [expr {$hold_margin + $route(recover_tolerance)}] ps of hold, [dict size $setup_before] under [expr {$setup_margin + $route(recover_tolerance)}] ps of setup"
 
 # Choose hold buffers to take out. The worst hold path through each is
 # traced, with the buffer's own delay on it and the other hold buffers that
@@ -179,6 +181,37 @@ proc blame {path need loads drivers} {
   return $back
 }
 
+# Take out a buffer that the tool keeps, by hand: its loads move to its
+# input net. The tool keeps a buffer whose load is a kept port buffer, which
+# may change nets only with its keep flag lifted for the move.
+proc remove_by_hand {name} {
+  global block
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[$input isDoNotTouch] || [$output isDoNotTouch] || ([llength [$input getBTerms]] > 0 && [llength [$output getBTerms]] > 0)} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} {
+      continue
+    }
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $kept
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
 # Take the chosen buffers out in a trial, route and extract the joined nets,
 # and time every scene. A new miss puts back the buffers that it names, and
 # the round is tried again from the database as it was. Each pass chooses
@@ -214,7 +247,7 @@ for {set pass 1} {$pass <= $route(recover_passes)} {incr pass} {
         error "recover: empty buffer name"
       }
       remove_buffers $name
-      if {[$block findInst $name] ne "NULL"} {
+      if {[$block findInst $name] ne "NULL" && ![remove_by_hand $name]} {
         lappend kept $name
       }
     }
