@@ -60,7 +60,7 @@ def buffer_class(back, forward):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--structure", required=True, help="prefix of the structural files")
-    parser.add_argument("--runs", nargs="+", required=True, help="MODE_CORNER=PREFIX, slow and fast of func first")
+    parser.add_argument("--runs", nargs="*", default=[], help="MODE_CORNER=PREFIX, slow and fast of func first; none for the counts alone")
     parser.add_argument("--margin", type=float, default=8.0, help="hold margin that the repair keeps (ps)")
     parser.add_argument("--shifts", default="5,10,15,20,25,30", help="branch shifts at the slow corner (ps)")
     arguments = parser.parse_args()
@@ -79,6 +79,8 @@ def main():
     print(f"\nport clocks: {held} hold buffers by where they sit")
     for label, count in classes.most_common():
         print(f"  {label:48s} {count:6d}")
+    if not arguments.runs:
+        return
 
     # Group registers by the data ports they take or feed
     groups = {}
