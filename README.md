@@ -36,6 +36,14 @@ checkout of that commit, with the own checks and both simulations (run record "W
 from the routed top"). Neither is a release. Tools and their versions are
 in tools/README.rst.
 
+Since commit a363c75 both levels take out the hold buffers that the routed
+wires no longer need, in every mode (`flow/hold_recover.tcl`), and the top
+mends the endpoints under its routing margins from its own timing
+(`flow/eco_timing.tcl`) in place of the listed ECO. Its layouts, t13b, pass
+flat timing, equivalence and the routing checks, but have not been through
+sign-off (run record "Hold buffer recovery on the routed levels, and a
+timing ECO by query").
+
 ## Targets and results
 
 Every figure comes from the whole sign-off at 3372ccf (layouts t12 and
@@ -59,7 +67,8 @@ estimate.
 | Scan chains | at most 1,500 flops | slice 838, spine 1,149 | own checks, scan-sim | met |
 | Chip cells as placed | about 310,000 | 267,876 standard cells (top 75,356, each slice 48,130) and 48 SRAMs (G = 8) | sign-off placed cells | below; G kept at 8 (record "Choice of G from the first placements") |
 | Power, typical corner, workload | none | 368.7 mW (each slice 85.08 mW) | sign-off power, top | estimate (SRAM views) |
-| Hold buffers at the top | none | 17,805 (e3: 17,408; release 1.0: 20,308) | flow's count | explained by class (run records "Input port registers clocked ahead of the mean" and "Whole sign-off with the slice budgets from the routed top") |
+| Hold buffers at the top | none | 17,805 (e3: 17,408; release 1.0: 20,308); 12,621 on t13b | flow's count | explained by class (run records "Input port registers clocked ahead of the mean", "Whole sign-off with the slice budgets from the routed top" and "Hold buffer recovery on the routed levels, and a timing ECO by query") |
+| Hold buffers in the slice | none | 5,144; 3,196 on t13b | flow's count | explained by class (run record "Hold buffer recovery on the routed levels, and a timing ECO by query") |
 | Sign-off at both levels | SIGNOFF PASS | slice PASS, top PASS | `make signoff SIGNOFF_ARGS=--record` at 3372ccf, clean checkout; release 1.0 passed with `--release` at 858a7d0 | met |
 
 ## What is closed and what is open
@@ -78,7 +87,8 @@ Closed:
 - Constraints of both levels in the three modes, and the flow of both levels
   from synthesis through scan, floorplan, placement, clock trees, routing,
   the repairs on routed wires (the slice's scan enable tree among them),
-  the top's hold buffer ECO and listed ECO, a slew ECO, fill, extraction
+  the hold buffer recovery of both levels, a slew ECO, the top's timing
+  ECO, fill, extraction
   and GDS. The
   flow repeats exactly at its pinned 8 threads, and the GDS files carry no
   time stamps, so the same layout gives the same file.
@@ -113,10 +123,13 @@ Open:
 - Timing margins are thinner than at 77870b3: slice hold +2.0 ps, top
   setup +4.9 ps and hold +2.3 ps in sign-off, flat timing +6.4 ps and
   +2.3 ps.
-- The top's last three slack misses were mended by a listed ECO
-  (flow/top/eco.txt) that names cells of this layout. A change that moves
-  the top's layout before that stage makes the list stale, and sign-off's
-  report has to be read again.
+- The layouts of t13b, with the hold buffer recovery and the timing ECO,
+  have not been through sign-off. Flat timing gives setup +8.4 ps and hold
+  +4.9 ps on them. The slice's finish stage reads -5.2 ps of hold on
+  `rw_data[419]` with the constraints read before the parasitics, and +4.9
+  ps at worst with them read after, as sign-off reads them.
+- The top keeps 12,621 hold buffers after the recovery, most of them on
+  input port paths and scan chains, where the 12 ps hold margin needs them.
 - Sign-off's extraction and the flow's parted by 26.9 ps on one spine path,
   and their timing of one shift hold path by 25.5 ps; neither is traced to
   its cause.
@@ -137,6 +150,7 @@ folder elsewhere; everything in it is rebuilt from the committed files.
 | `make release` | as `make signoff`, with each level's run under sign-off's release bars (every check, nothing open), then `make handoff` (about 3 hours) |
 | `make PORT_SKEW=0 ...` | builds the top without the clock plan for its input port registers, as in release 1.0 |
 | `make own-checks` | utilization, SLVT share, the sum of both levels' IR drop, scan chains, flat timing and the routing check of each level; `make own-checks-broken` shows each one failing on a bad input |
+| `make eco-broken` | runs the top's timing ECO once against an 800 ps setup margin, which no layout meets, and passes only if the ECO fails |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations; their `-broken` targets fail on purpose |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, abstract, Liberty and SPEF for each corner, netlist, one SDC for each mode), each read back into the tool that uses it; `make handoff-broken` shows the read-back failing on a broken copy of each view |
 | `make pictures` | the layout pictures in doc/images |
