@@ -35,25 +35,18 @@ set route(eco_setup_margin) 8
 # Flat timing reads hold inside the slice a few ps worse than the slice alone.
 set route(hold_margin) 8
 set route(repair_rounds) 3
-# Hold buffer recovery: the choice keeps this much above the hold margin,
-# since the joined nets are routed only after it
-set route(recover_guard) 1
-# An endpoint within this much of a margin, or under it, may lose this much
-# to the rerouted nets beside its path; 0.7 ps was seen on a slice path that
-# no removed buffer touched
+# Hold buffer recovery. A miss with no removed buffer on its path, up to
+# this much, was moved by the rerouted nets beside it and stands; 0.7 ps was
+# seen on a slice path.
 set route(recover_tolerance) 1
-set route(recover_rounds) 4
+# The choice aims at the hold margin itself, since the trials put back what
+# the joined nets' routes take
+set route(recover_guard) 0
+set route(recover_rounds) 6
 # Each pass chooses again on the routed wires of the last, until one finds
 # fewer buffers than this
 set route(recover_passes) 4
 set route(recover_least) 20
-# Timing ECO: cells on paths under the setup margin move to faster flavours,
-# endpoints under the hold margin get a buffer ahead of them
-set route(eco_rounds) 4
-set route(eco_hold_cell) BUFx2_ASAP7_75t_R
-set route(eco_shield_cell) BUFx4_ASAP7_75t_L
-# A load goes behind that buffer only with this much setup slack above the margin
-set route(eco_shield_slack) 30
 # Sign-off read 490 ps on a long net that the repair on routed wires took to
 # be within the library's 320 ps, so the repairs aim lower
 set route(max_slew) 250

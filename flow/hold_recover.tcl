@@ -9,9 +9,7 @@ set guard $route(recover_guard)
 
 source [file join [file dirname [info script]] read_modes.tcl]
 
-# Endpoints that an edit took under a margin, or further under it, and their
-# paths. The endpoints before are those within the tolerance of the margin
-# or under it, so an endpoint that loses less than the tolerance is no miss.
+# Endpoints that an edit took under a margin, or further under it, and their paths
 proc new_misses {before after margin} {
   set misses [dict create]
   dict for {end entry} $after {
@@ -19,7 +17,7 @@ proc new_misses {before after margin} {
     if {$slack >= $margin} {
       continue
     }
-    if {[dict exists $before $end] && $slack >= [lindex [dict get $before $end] 0] - $::route(recover_tolerance)} {
+    if {[dict exists $before $end] && $slack >= [lindex [dict get $before $end] 0]} {
       continue
     }
     dict set misses $end $entry
@@ -27,10 +25,19 @@ proc new_misses {before after margin} {
   return $misses
 }
 
+# What a miss lacks: to the margin, or to its slack before where that was less
+proc shortfall {before end slack margin} {
+  set target $margin
+  if {[dict exists $before $end]} {
+    set target [lindex [dict get $before $end] 0]
+  }
+  return [expr {$target - $slack}]
+}
+
 report_scenes "recover: before"
-set hold_before [under_margin min [expr {$hold_margin + $route(recover_tolerance)}]]
-set setup_before [under_margin max [expr {$setup_margin + $route(recover_tolerance)}]]
-puts "recover: before, [dict size $hold_before] endpoints under [expr {$hold_margin + $route(recover_tolerance)}] ps of hold, [dict size $setup_before] under [expr {$setup_margin + $route(recover_tolerance)}] ps of setup"
+set hold_before [under_margin min $hold_margin]
+set setup_before [under_margin max $setup_margin]
+puts "recover: before, [dict size $hold_before] endpoints under $hold_margin ps of hold, [dict size $setup_before] under $setup_margin ps of setup"
 
 # Choose hold buffers to take out. The worst hold path through each is
 # traced, with the buffer's own delay on it and the other hold buffers that
@@ -214,11 +221,13 @@ proc remove_by_hand {name} {
 
 # Take the chosen buffers out in a trial, route and extract the joined nets,
 # and time every scene. A new miss puts back the buffers that it names, and
-# the round is tried again from the database as it was. Each pass chooses
+# the round is tried again from the database as it was. A round with no miss
+# to mend is kept. Each pass chooses
 # again on the wires that the last one left.
 set refused [dict create]
 set removed 0
 set put_back 0
+set beside 0
 for {set pass 1} {$pass <= $route(recover_passes)} {incr pass} {
   set chosen [choose_buffers $refused]
   if {[llength $chosen] < $route(recover_least)} {
@@ -258,46 +267,46 @@ for {set pass 1} {$pass <= $route(recover_passes)} {incr pass} {
     set hold_misses [new_misses $hold_before [under_margin min $hold_margin] $hold_margin]
     set setup_misses [new_misses $setup_before [under_margin max $setup_margin] $setup_margin]
     puts "$label: [dict size $hold_misses] new hold misses, [dict size $setup_misses] new setup misses"
-    if {[dict size $hold_misses] == 0 && [dict size $setup_misses] == 0 } {
+
+    # Name the buffers to put back. A miss with no removed buffer on its path
+    # was moved by the rerouted nets beside it; within the tolerance it stands.
+    set back {}
+    set unexplained 0
+    set moved 0
+    foreach {kind misses before margin} [list hold $hold_misses $hold_before $hold_margin setup $setup_misses $setup_before $setup_margin] {
+      dict for {end entry} $misses {
+        lassign $entry end_slack path
+        set lack [shortfall $before $end $end_slack $margin]
+        if {$kind eq "hold"} {
+          set names [blame $path [expr {$lack + $guard}] $loads $drivers]
+        } else {
+          set names [blame $path "" $loads $drivers]
+        }
+        if {[llength $names] > 0} {
+          lappend back {*}$names
+        } elseif {$lack <= $route(recover_tolerance)} {
+          incr moved
+          puts [format "$label: %s %.2f ps at %s, %.2f ps lost beside its path" $kind $end_slack $end $lack]
+        } else {
+          incr unexplained
+          puts [format "$label: %s %.1f ps at %s, no removed buffer on its path" $kind $end_slack $end]
+          report_checks -path_delay [expr {$kind eq "hold" ? "min" : "max"}] -to [get_pins $end] -fields {cap slew} -digits 1
+        }
+      }
+    }
+    set back [lsort -unique $back]
+    if {[llength $back] == 0 && $unexplained == 0} {
       trial_keep
       foreach name $kept {
         dict set refused $name 1
       }
       incr removed [expr {[llength $chosen] - [llength $kept]}]
+      incr beside $moved
       set done 1
       break
     }
-
-    # Name the buffers to put back, then take the round back
-    set back {}
-    set unexplained 0
-    dict for {end entry} $hold_misses {
-      lassign $entry end_slack path
-      set target $hold_margin
-      if {[dict exists $hold_before $end]} {
-        set target [lindex [dict get $hold_before $end] 0]
-      }
-      set names [blame $path [expr {$target - $end_slack + $guard}] $loads $drivers]
-      if {[llength $names] == 0} {
-        incr unexplained
-        puts [format "$label: hold %.1f ps at %s, no removed buffer on its path" $end_slack $end]
-        report_checks -path_delay min -to [get_pins $end] -fields {cap slew} -digits 1
-      }
-      lappend back {*}$names
-    }
-    dict for {end entry} $setup_misses {
-      lassign $entry end_slack path
-      set names [blame $path "" $loads $drivers]
-      if {[llength $names] == 0} {
-        incr unexplained
-        puts [format "$label: setup %.1f ps at %s, no removed buffer on its path" $end_slack $end]
-        report_checks -path_delay max -to [get_pins $end] -fields {cap slew} -digits 1
-      }
-      lappend back {*}$names
-    }
-    set back [lsort -unique $back]
     trial_undo
-    if {[llength $back] == 0} {
+    if {$unexplained > 0} {
       error "recover: $unexplained new misses that no removed buffer explains"
     }
     foreach name $back {
@@ -311,14 +320,14 @@ for {set pass 1} {$pass <= $route(recover_passes)} {incr pass} {
       }
     }
     set chosen $remaining
-    puts "$label: [llength $back] buffers put back, $unexplained misses unexplained"
+    puts "$label: [llength $back] buffers put back"
   }
   if {!$done} {
     error "recover: new misses remain after $route(recover_rounds) rounds of pass $pass"
   }
 }
 
-puts "recover: $removed hold buffers removed, $put_back put back"
+puts "recover: $removed hold buffers removed, $put_back put back, $beside endpoints within $route(recover_tolerance) ps of their margin moved by the nets beside them"
 report_scenes "recover: after"
 check_placement
 write_db $::env(FLOW_OUTPUT)

@@ -45,14 +45,14 @@ set route(setup_margin) 10
 # t9), so the repairs on routed wires keep 12 ps of hold
 set route(hold_margin) 12
 set route(repair_rounds) 3
-# Hold buffer recovery: the choice keeps this much above the hold margin,
-# since the joined nets are routed only after it
-set route(recover_guard) 1
-# An endpoint within this much of a margin, or under it, may lose this much
-# to the rerouted nets beside its path; 0.7 ps was seen on a slice path that
-# no removed buffer touched
+# Hold buffer recovery. A miss with no removed buffer on its path, up to
+# this much, was moved by the rerouted nets beside it and stands; 0.7 ps was
+# seen on a slice path.
 set route(recover_tolerance) 1
-set route(recover_rounds) 4
+# The choice aims at the hold margin itself, since the trials put back what
+# the joined nets' routes take
+set route(recover_guard) 0
+set route(recover_rounds) 6
 # Each pass chooses again on the routed wires of the last, until one finds
 # fewer buffers than this
 set route(recover_passes) 4
