@@ -17,14 +17,20 @@ foreach {mode sdc} $::env(FLOW_MODE_SDCS) {
   if {![file readable $sdc]} {
     error "cannot read $sdc"
   }
-  read_sdc -mode $mode $sdc
+  set_mode $mode
   lappend modes $mode
 }
 foreach mode $modes {
   define_scene ${mode}_slow -mode $mode -liberty $::env(FLOW_LIBS)
   define_scene ${mode}_fast -mode $mode -liberty $::env(FLOW_FAST_LIBS)
 }
-foreach mode $modes {
+
+# Read the constraints before the wires, as the other stages of the flow
+# read them. Their port delays count from the register nearest the mean
+# clock arrival, which the parasitics move. Sign-off reads them after
+# extraction, and on one top the two orders put shift hold at FF 10 ps apart.
+foreach {mode sdc} $::env(FLOW_MODE_SDCS) {
+  read_sdc -mode $mode $sdc
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
@@ -33,15 +39,6 @@ set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 extract_for_timing
 set block [ord::get_db_block]
-
-# Read the modes again on the extracted wires. Their port delays count from
-# the mean clock arrival, which the parasitics move, and sign-off reads its
-# constraints after extraction.
-foreach {mode sdc} $::env(FLOW_MODE_SDCS) {
-  read_sdc -mode $mode $sdc
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
 
 # Worst path through a pin over every scene, or "" where none is timed
 proc worst_path {pin delay} {
