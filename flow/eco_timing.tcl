@@ -94,16 +94,31 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   dict for {end entry} $hold_ends {
     set load [pin_inst $end]
+    set load_pin $end
+
+    # An output port keeps its port buffer, so the hold buffer goes ahead of that
     if {$load eq "NULL"} {
-      error "eco: hold miss at port $end, which takes no buffer here"
+      set bterm [$block findBTerm $end]
+      set load ""
+      if {$bterm ne "NULL"} {
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set load [$iterm getInst]
+          }
+        }
+      }
+      if {$load eq ""} {
+        error "eco: hold miss at port $end, which no buffer drives"
+      }
+      set load_pin [string map {"\\\[" "\[" "\\\]" "\]"} [$load getName]]/A
     }
-    set added [insert_buffer -load_pins [get_pins $end] -buffer_cell [lindex [get_lib_cells $hold_cell] 0] \
+    set added [insert_buffer -load_pins [get_pins $load_pin] -buffer_cell [lindex [get_lib_cells $hold_cell] 0] \
       -buffer_name eco_hold$holds -net_name eco_hold${holds}_net -location [location $load]]
     if {$added eq ""} {
       error "eco: no buffer went in ahead of $end"
     }
     set name [get_full_name $added]
-    puts "eco: $name ($hold_cell) ahead of $end"
+    puts "eco: $name ($hold_cell) ahead of $load_pin"
     incr holds
   }
 
