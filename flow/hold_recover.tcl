@@ -188,6 +188,39 @@ proc blame {path need loads drivers} {
   return $back
 }
 
+# Removed buffers near the start and end of a path. The router moves the
+# wires beside the nets it routes, the clock wires of nearby registers too,
+# which can cost a path several ps with no removed buffer on it.
+proc removed_near {path} {
+  global block spot route
+  set reach [expr {$route(recover_reach) * [$block getDbUnitsPerMicron]}]
+  set places {}
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      lappend places [list [$box xCenter] [$box yCenter]]
+    }
+  }
+  set near {}
+  foreach name [array names spot] {
+    lassign $spot($name) x y
+    foreach place $places {
+      lassign $place px py
+      if {abs($x - $px) <= $reach && abs($y - $py) <= $reach} {
+        lappend near $name
+        break
+      }
+    }
+  }
+  return $near
+}
+
 # Take out a buffer that the tool keeps, by hand: its loads move to its
 # input net. The tool keeps a buffer whose load is a kept port buffer, which
 # may change nets only with its keep flag lifted for the move.
@@ -248,6 +281,12 @@ for {set pass 1} {$pass <= $route(recover_passes)} {incr pass} {
       dict lappend drivers [chain_driver $name] $name
     }
 
+    array unset spot
+    foreach name $chosen {
+      set box [[$block findInst $name] getBBox]
+      set spot($name) [list [$box xCenter] [$box yCenter]]
+    }
+
     trial_begin
     set kept {}
     foreach name $chosen {
@@ -269,7 +308,8 @@ for {set pass 1} {$pass <= $route(recover_passes)} {incr pass} {
     puts "$label: [dict size $hold_misses] new hold misses, [dict size $setup_misses] new setup misses"
 
     # Name the buffers to put back. A miss with no removed buffer on its path
-    # was moved by the rerouted nets beside it; within the tolerance it stands.
+    # was moved by the rerouted nets beside it: within the tolerance it
+    # stands, beyond it the removed buffers near its registers go back.
     set back {}
     set unexplained 0
     set moved 0
@@ -288,8 +328,14 @@ for {set pass 1} {$pass <= $route(recover_passes)} {incr pass} {
           incr moved
           puts [format "$label: %s %.2f ps at %s, %.2f ps lost beside its path" $kind $end_slack $end $lack]
         } else {
+          set names [removed_near $path]
+          if {[llength $names] > 0} {
+            lappend back {*}$names
+            puts [format "$label: %s %.1f ps at %s, %d removed buffers near its registers" $kind $end_slack $end [llength $names]]
+            continue
+          }
           incr unexplained
-          puts [format "$label: %s %.1f ps at %s, no removed buffer on its path" $kind $end_slack $end]
+          puts [format "$label: %s %.1f ps at %s, no removed buffer on its path or near it" $kind $end_slack $end]
           report_checks -path_delay [expr {$kind eq "hold" ? "min" : "max"}] -to [get_pins $end] -fields {cap slew} -digits 1
         }
       }

@@ -53,6 +53,10 @@ set route(recover_tolerance) 1
 # the joined nets' routes take
 set route(recover_guard) 0
 set route(recover_rounds) 6
+# Beyond the tolerance, such a miss puts back the removed buffers within this
+# many um of its registers; on one top a rerouted clock wire cost 47 scan
+# inputs up to 4.3 ps
+set route(recover_reach) 20
 # Each pass chooses again on the routed wires of the last, until one finds
 # fewer buffers than this
 set route(recover_passes) 4
