@@ -57,10 +57,29 @@ report_scenes "eco: before"
 set swapped 0
 set holds 0
 set shields 0
+# Setup misses, with the wider margin of the data output ports
+proc setup_misses {} {
+  global setup_margin route
+  set ends [under_margin max $setup_margin]
+  set ports [get_ports -quiet $route(eco_output_ports)]
+  if {[llength $ports] == 0} {
+    return $ends
+  }
+  foreach path [find_timing_paths -to $ports -path_delay max -slack_max $route(eco_output_margin) \
+    -group_path_count 10000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $ends $end] || $slack < [lindex [dict get $ends $end] 0]} {
+      dict set ends $end [list $slack $path]
+    }
+  }
+  return $ends
+}
+
 for {set round 1} {$round <= $rounds} {incr round} {
-  set setup_ends [under_margin max $setup_margin]
+  set setup_ends [setup_misses]
   set hold_ends [under_margin min $hold_margin]
-  puts "eco: round $round, [dict size $setup_ends] endpoints under $setup_margin ps of setup, [dict size $hold_ends] under $hold_margin ps of hold"
+  puts "eco: round $round, [dict size $setup_ends] endpoints under $setup_margin ps of setup (data outputs $route(eco_output_margin) ps), [dict size $hold_ends] under $hold_margin ps of hold"
   if {[dict size $setup_ends] == 0 && [dict size $hold_ends] == 0} {
     break
   }
@@ -171,7 +190,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # Fail while any endpoint stays under a margin, so that no layout slips by
-set setup_ends [under_margin max $setup_margin]
+set setup_ends [setup_misses]
 set hold_ends [under_margin min $hold_margin]
 report_scenes "eco: after"
 puts "eco: $swapped cells swapped, $holds hold buffers, $shields shield buffers"

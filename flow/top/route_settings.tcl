@@ -68,6 +68,12 @@ set route(eco_hold_cell) BUFx2_ASAP7_75t_R
 set route(eco_shield_cell) BUFx4_ASAP7_75t_L
 # A load goes behind that buffer only with this much setup slack above the margin
 set route(eco_shield_slack) 30
+# Flat timing counts the output budgets from the mean over every register,
+# the slices' too, which sat 25 ps earlier than the top's own on t13c
+# (rw0_data[150]: +13.2 ps at the top, -12.0 ps flat), so the ECO keeps the
+# data outputs at this much setup
+set route(eco_output_ports) {rw* pass_out* hdr*_ready}
+set route(eco_output_margin) 35
 # Sign-off read 490 ps on a long net that the repair on routed wires took to
 # be within the library's 320 ps, so the repairs aim lower
 set route(max_slew) 250
