@@ -1,96 +1,106 @@
 20: Hold buffer recovery on the routed levels, and a timing ECO by query
 ========================================================================
 
-Runs t13 (the recovery ahead of the slice's slew ECO, stopped after the
-slice) and t13b (both levels, from the slice's clock tree to the top's
-final database, with the recovery after that ECO, at a363c75). Both are
-built at 4 threads. Figures are the flow's own unless they are named as
-flat timing. No sign-off was run on these layouts.
+Run t13c builds both levels from the slice's clock tree to the top's final
+database, the slice at 10ce891 and the top at 4346df2 (the commits between
+change only top stages), at 4 threads. Runs t13 and t13b were earlier states of
+the same stages and are named below where they taught something. Figures
+are the flow's own unless they are named as flat timing. No sign-off was
+run on these layouts.
 
 Cause
 -----
 
 The hold repairs behind the clock tree and in the shift hold stage pad
-paths on estimated wires, with the margins of the stage they run in. After
-routing, many of those paths have more hold slack than the margin, and no
-stage took the buffers out again. The top's earlier hold buffer ECO took
-out only the buffers on paths under 10 ps of setup (195 on t12b), in func
-and shift only. The traced estimate in run record "Input port registers
-clocked ahead of the mean" put the surplus at 6,568 to 8,835 top buffers
-with an 8 ps margin.
+paths on estimated wires. After routing, many of those paths have more
+hold slack than the margin, and no stage took the buffers out again. The
+top's earlier hold buffer ECO took out only the buffers on paths under 10
+ps of setup (195 on t12b), in func and shift only. The traced estimate in
+run record "Input port registers clocked ahead of the mean" put the surplus
+at 6,568 to 8,835 top buffers with an 8 ps margin.
 
 The recovery stage
 ------------------
 
 ``flow/hold_recover.tcl`` reads the routed level with func, mbist and shift
-at the slow and fast corners in one session (``flow/read_modes.tcl``),
-extracts every net, and reads the modes again on the extracted wires, since
-their port delays count from the mean clock arrival. It traces the worst
-hold path over all six scenes through every hold buffer (the cells that the
-repairs named ``hold*``) and chooses buffers with the least delay first. A
-buffer is chosen where every traced path through it keeps
-``route(hold_margin)`` plus ``route(recover_guard)`` (1 ps), less the delays
-of the buffers already chosen on that path.
+at the slow and fast corners in one session (``flow/read_modes.tcl``) and
+extracts every net. It traces the worst hold path over all six scenes
+through every hold buffer (the cells that the repairs named ``hold*``) and
+chooses buffers with the least delay first. A buffer is chosen where every
+traced path through it keeps ``route(hold_margin)``, less the delays of the
+buffers already chosen on that path.
 
 The chosen buffers are taken out in a trial of the router, the joined nets
-are routed and every net extracted exactly, and every scene is timed. A new
-hold or setup miss names the removed buffers on its path; for hold, those
-with the largest delays are put back until they cover what the path lacks.
-The trial is then taken back and tried again without them. Each pass
-chooses again on the wires that the last one left, until a pass finds fewer
-than 20 buffers. The stage prints the buffers removed and put back, and
-fails on a miss that no removed buffer explains.
+are routed and every net extracted exactly, and every scene is timed. A
+miss is an endpoint under a margin that was above it, or one that lost
+slack where it was under the margin already. Each miss puts back the
+removed buffers on its path (for hold, the largest delays first, until
+they cover what the path lacks), the trial is taken back, and the round is
+tried again without them. Each pass chooses again on the wires that the
+last one left, until a pass finds fewer than 20 buffers. The stage prints
+the buffers removed and put back, and fails on a miss that it cannot
+explain.
 
-Two cases needed care:
+Four cases needed care:
 
 - ``remove_buffers`` keeps a buffer whose load is a kept port buffer (155
-  chosen on each level). Its loads now move to its input net by hand, with
-  the keep flag lifted for the move only.
-- A slice endpoint 0.02 ps over the setup margin ended 0.03 ps under it,
-  and another that was under the margin lost 0.7 ps, with no removed buffer
-  on either path; the rerouted nets beside them moved them. An endpoint
-  within ``route(recover_tolerance)`` (1 ps) of a margin, or under it, may
-  lose that much. A selective extraction moved such paths by up to 8 ps, so
-  the trials extract every net exactly.
+  chosen on each level of t13b). Its loads now move to its input net by
+  hand, with the keep flag lifted for the move only.
+- The router moves wires beside the nets it routes. A miss with no removed
+  buffer on its path is taken for that, and stands if it lost less than
+  ``route(recover_tolerance)`` (1 ps; the most seen was 0.26 ps on the
+  slice). Beyond that it puts back the removed buffers within
+  ``route(recover_reach)`` (20 um) of its start and end registers. On t13c
+  a rerouted clock wire took 47 scan inputs of ``u_south3`` up to 4.3 ps
+  under the margin in the third round; 1,347 buffers went back, and the
+  next pass took 881 of the region's buffers out again.
+- A selective extraction moved untouched slice paths by up to 8 ps, so the
+  trials extract every net exactly.
+- The modes are read before the wires, as the flow's other stages read
+  them. The port delays count from the register nearest the mean clock
+  arrival, and which register that is depends on the parasitics: read
+  after extraction, as sign-off reads them, a top of this series showed
+  shift hold at FF of 2.1 ps where the repairs saw 12.0 ps, and the slice's
+  output port hold differed by 10 ps.
 
-On t13 the slice's slew ECO, which moves cells on paths under 8 ps of setup
-to faster flavours, ran after the recovery and took the slice's hold at FF
-from 8.4 to 4.0 ps. The recovery now follows that ECO at the slice. At the
+On t13 the slice's slew ECO, which moves cells on paths under 8 ps of
+setup to faster flavours, ran after the recovery and took 4.4 ps of the
+slice's hold at FF. The recovery now follows that ECO at the slice. At the
 top it replaces the earlier hold buffer ECO, after the shift repair.
 
-.. list-table:: Stage output on t13b
+.. list-table:: Stage output on t13c
    :header-rows: 1
 
    * - Level
      - Hold buffers in
      - Chosen, first pass
-     - Put back (rounds)
-     - Second pass
+     - Put back
      - Removed
      - Left
    * - slice
      - 5,144
-     - 1,954
-     - 6 (2)
-     - 5 chosen, under 20, so it stops
-     - 1,948
-     - 3,196
+     - 2,300
+     - 14 in one round
+     - 2,286
+     - 2,858
    * - top
-     - 18,454
-     - 5,803
-     - 16 (3)
-     - 46 chosen, none put back
-     - 5,833
-     - 12,621
+     - 18,480
+     - 6,184
+     - 1,386 in four rounds, 1,347 of them near the rerouted clock wire
+     - 5,686 in two passes (the second took 881)
+     - 12,794
 
 The slice's lines from ``build/gw_slice/logs/recover.log``::
 
-    recover: before: func_slow -13.1/16.6 func_fast 76.6/4.8 ... shift_fast 5710.3/3.4 ps (setup/hold)
-    recover: pass 1, round 1: 1954 buffers out, 0 kept by the tool, 0 router markers
-    recover: pass 1, round 1: 2 new hold misses, 5 new setup misses
-    recover: pass 1, round 2: 0 new hold misses, 0 new setup misses
-    recover: 1948 hold buffers removed, 6 put back
-    recover: after: func_slow -13.0/16.7 func_fast 76.6/4.9 ... shift_fast 5710.3/3.4 ps (setup/hold)
+    recover: before: func_slow -5.9/16.6 func_fast 86.6/4.8 ... shift_fast 5696.8/4.8 ps (setup/hold)
+    recover: pass 1, round 1: 2300 buffers out, 0 kept by the tool, 0 router markers
+    recover: pass 1, round 1: 12 new hold misses, 16 new setup misses
+    recover: pass 1, round 2: 2 new hold misses, 9 new setup misses
+    recover: 2286 hold buffers removed, 14 put back, 11 endpoints within 1 ps of their margin moved by the nets beside them
+    recover: after: func_slow -5.9/16.7 func_fast 86.6/4.9 ... shift_fast 5696.8/4.9 ps (setup/hold)
+
+The slice's worst hold (4.8 ps at FF) and its setup (-5.9 ps) were under
+the margins before the stage, and the stage keeps them.
 
 Hold buffers by class
 ---------------------
@@ -109,49 +119,51 @@ which are the slice's blocks.
      - Top after
    * - input port to register
      - 1,020
-     - 1,018
-     - 10,007
-     - 7,321
+     - 777
+     - 10,295
+     - 7,094
    * - scan chains
      - 3,430
-     - 2,019
-     - 3,851
-     - 3,425
+     - 1,801
+     - 3,942
+     - 3,215
    * - input port or input register to register
      - 1
      - 0
-     - 2,426
-     - 684
+     - 1,705
+     - 836
    * - register to register
      - 39
-     - 21
-     - 1,818
-     - 930
+     - 20
+     - 2,166
+     - 1,476
    * - input register to register
      - 35
      - 0
-     - 7
-     - 7
+     - 3
+     - 3
    * - slice pin (SRAM pin in the slice) to register or back
      - 351
-     - 111
-     - 302
-     - 245
+     - 100
+     - 244
+     - 117
    * - register to output port
      - 268
-     - 27
-     - 43
-     - 9
+     - 160
+     - 125
+     - 53
    * - total
      - 5,144
-     - 3,196
-     - 18,454
-     - 12,621
+     - 2,858
+     - 18,480
+     - 12,794
+
+The top's timing ECO adds one more buffer after the stage
+(``eco_hold*``, not counted here).
 
 The input ports keep most of what is left: the slice's input budgets and
-the top's input port registers need the delay on every corner. The scan
-chains keep the rest, since their shift hold holds the same 12 ps margin
-at the top and 8 ps in the slice.
+the top's input port registers need the delay at every corner. The scan
+chains keep most of the rest, since shift hold keeps the same margin.
 
 The timing ECO by query
 -----------------------
@@ -162,17 +174,23 @@ every endpoint under ``route(setup_margin)`` or ``route(hold_margin)`` in
 any scene. The cells on the worst path of each setup miss move to the next
 faster flavour, kept port buffers included. Where none can move, a buffer
 takes the loads with 30 ps of setup to spare off the busiest net of the
-path. Each hold miss gets a buffer ahead of its endpoint. After four rounds
-the stage fails while any endpoint stays under a margin.
+path. Each hold miss gets a buffer ahead of its endpoint, or ahead of the
+port buffer of an output port. After four rounds the stage fails while any
+endpoint stays under a margin.
 
-On the recovered top of HEAD (a scratch run before t13, with the
-constraints read before extraction only) it swapped 18 cells and added 2
-hold buffers, and took func setup from -7.8 to +10.5 ps. On t13b
-the top had no endpoint under either margin, so it changed nothing.
-``make eco-broken`` runs it once on t13b's top against an 800 ps setup
-margin, and it fails as it should::
+The top keeps its data outputs (``rw*``, ``pass_out*``, ``hdr*_ready``) at
+``route(eco_output_margin)`` (35 ps) of setup, since flat timing counts the
+output budgets from the mean over every register, the slices' too. On t13c
+that mean sat 25 ps earlier than the top's own: ``rw0_data[150]`` read
++13.2 ps at the top and -12.0 ps flat, the only flat miss, until the ECO
+swapped three cells on it. The ECO also put one buffer ahead of a scan
+input that the recovery had left 0.01 ps under the margin (within the
+tolerance).
 
-    FAILED eco_timing: 31133 endpoints under 800 ps of setup and 5875 under 12 ps of hold remain
+``make eco-broken`` runs it once on the top against an 800 ps setup
+margin, and it fails as it should (on t13c's top)::
+
+    FAILED eco_timing: 31133 endpoints under 800 ps of setup and 4702 under 12 ps of hold remain
 
 At the slice it was tried on t13's slew ECO output only: it took setup from
 -12.9 to +6.7 ps and hold from 3.5 to 8.0 ps with 176 swaps, 42 hold
@@ -186,61 +204,62 @@ Results
    :header-rows: 1
 
    * - Figure
-     - t12 slice / t12c top (HEAD)
-     - t13b
+     - Before the stage (t13c)
+     - t13c final
    * - slice hold buffers
      - 5,144
-     - 3,196
+     - 2,858
    * - top hold buffers
-     - 17,805
-     - 12,621
+     - 18,480
+     - 12,794, and one from the timing ECO
    * - slice cells, SRAMs included
      - 48,142
-     - 46,194 (48,142 before the stage)
+     - 45,856
    * - slice standard cell area
-     - not read
-     - 7,299.2 um² (7,445.1 before the stage)
+     - 7,445.1 um²
+     - 7,275.7 um²
    * - top cells, slices included
-     - 75,360
-     - 70,407 (76,240 before the stage)
+     - 75,728
+     - 70,043
    * - top standard cell area, slices apart
-     - not read
-     - 9,496.9 um² (9,953.6 before the stage)
+     - 9,945.7 um²
+     - 9,500.0 um²
    * - SLVT share, slice / top
      - 9.3% / 13.9%
-     - 9.7% / 14.1%
-   * - flow, slice final: setup / hold (ps)
-     - -6.0 / +8.1
-     - -5.9 / -5.2 (constraints read before the parasitics), -13.0 / +4.9 (read after)
-   * - flow, top final: setup / hold (ps)
-     - not read
-     - +14.9 / +12.2
+     - 9.8% / 14.7%
+   * - flow, slice: setup / hold (ps)
+     - -5.9 / +4.8
+     - -5.9 / +4.9
+   * - flow, top: setup / hold (ps)
+     - -20.4 / +12.0
+     - +13.8 / +12.0
    * - flat timing, worst setup / hold (ps)
-     - +6.4 / +2.3
+     - not run (HEAD's layouts: +6.4 / +2.3)
      - +8.4 / +4.9, every mode at SS and FF passing
    * - equivalence, both levels
+     - not run
      - proven
-     - proven
-   * - routing check, both levels
-     - clean
-     - clean
+   * - routing check, SLVT check, utilization (62 to 69% allowed)
+     - not run
+     - pass, pass, 63.7%
 
-The slice's final hold depends on when the constraints are read. The
-finish stage reads them before the parasitics, and then counts the output
-delays from a register that is at the mean only without wires
-(``u_lookup.u_locator.longest_q[51]``): ``rw_data[419]`` reads -5.2 ps of
-hold. Read after the parasitics, as sign-off and the recovery read them,
-the slice's worst hold is +4.9 ps on a scan input (+4.8 ps before the
-stage).
+The top's setup before the stage (-20.4 ps on ``rw0_data[150]``) came from
+the top's repairs; the slew ECO moved the port path's inverter to LVT
+before the timing ECO. The slice's setup miss (-5.9 ps on ``rw_data[693]``)
+stands as the repairs left it. For comparison, HEAD's layouts (t12 and
+t12c) had 5,144 and 17,805 hold buffers.
 
 What failed or went unchecked
 -----------------------------
 
-- The top keeps 12,621 hold buffers, short of the target of 9,000. Every
-  one left has a traced hold path within its delay of the 12 ps margin in
-  some mode; the rest of the reduction has to come from fewer buffers
-  before routing (input port margins, scan chain order).
-- No sign-off ran on t13b. The slice's output port hold, which reads -5.2
-  ps in the finish stage's own timing, is the first figure to check there.
+- The top keeps 12,794 hold buffers, short of the target of 9,000. Every
+  one left has a traced hold path that its removal would take under the
+  12 ps margin in some mode; the rest of the reduction has to come from
+  fewer buffers before routing (input port margins, scan chain order).
+- No sign-off ran on t13c. Sign-off reads the constraints after
+  extraction, where the port paths can differ from the flow's timing by
+  10 ps (above).
 - The slice does not run the timing ECO, which misses three setup
   endpoints on it.
+- Putting back every removed buffer within 20 um of a miss's registers is
+  coarse; a smaller reach may keep more of them out.

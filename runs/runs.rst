@@ -442,25 +442,25 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 75,360
      - 19_signoff_budgets
-   * - t13b
-     - a363c75
+   * - t13c
+     - 10ce891
      - slice
-     - routed, repaired, scan enable tree repaired, slew ECO, hold buffers recovered (1,948 of 5,144 taken out); hold -5.2 ps on ``rw_data[419]`` with the constraints read before the parasitics, +4.9 ps read after them
+     - routed, repaired, scan enable tree repaired, slew ECO, hold buffers recovered (2,286 of 5,144 taken out)
      - -5.9
      - -6.1
-     - -5.2
+     - +4.9
      - not read
      - 0
-     - 46,194
+     - 45,856
      - 20_hold_recovery
-   * - t13b
-     - a363c75
+   * - t13c
+     - 4346df2
      - top
-     - routed, repaired, hold buffers recovered (5,833 of 18,454 taken out), slew ECO, timing ECO with nothing under margin; flat timing passes (setup +8.4 ps, hold +4.9 ps)
-     - +14.9
+     - routed, repaired, hold buffers recovered (5,686 of 18,480 taken out), slew ECO, timing ECO (three swaps, one hold buffer); flat timing passes (setup +8.4 ps, hold +4.9 ps)
+     - +13.8
      - 0
-     - +12.2
+     - +12.0
      - not read
      - 0
-     - 70,407
+     - 70,043
      - 20_hold_recovery

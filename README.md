@@ -36,10 +36,10 @@ checkout of that commit, with the own checks and both simulations (run record "W
 from the routed top"). Neither is a release. Tools and their versions are
 in tools/README.rst.
 
-Since commit a363c75 both levels take out the hold buffers that the routed
+Since commit 4346df2 both levels take out the hold buffers that the routed
 wires no longer need, in every mode (`flow/hold_recover.tcl`), and the top
 mends the endpoints under its routing margins from its own timing
-(`flow/eco_timing.tcl`) in place of the listed ECO. Its layouts, t13b, pass
+(`flow/eco_timing.tcl`) in place of the listed ECO. Its layouts, t13c, pass
 flat timing, equivalence and the routing checks, but have not been through
 sign-off (run record "Hold buffer recovery on the routed levels, and a
 timing ECO by query").
@@ -67,8 +67,8 @@ estimate.
 | Scan chains | at most 1,500 flops | slice 838, spine 1,149 | own checks, scan-sim | met |
 | Chip cells as placed | about 310,000 | 267,876 standard cells (top 75,356, each slice 48,130) and 48 SRAMs (G = 8) | sign-off placed cells | below; G kept at 8 (record "Choice of G from the first placements") |
 | Power, typical corner, workload | none | 368.7 mW (each slice 85.08 mW) | sign-off power, top | estimate (SRAM views) |
-| Hold buffers at the top | none | 17,805 (e3: 17,408; release 1.0: 20,308); 12,621 on t13b | flow's count | explained by class (run records "Input port registers clocked ahead of the mean", "Whole sign-off with the slice budgets from the routed top" and "Hold buffer recovery on the routed levels, and a timing ECO by query") |
-| Hold buffers in the slice | none | 5,144; 3,196 on t13b | flow's count | explained by class (run record "Hold buffer recovery on the routed levels, and a timing ECO by query") |
+| Hold buffers at the top | none | 17,805 (e3: 17,408; release 1.0: 20,308); 12,795 on t13c | flow's count | explained by class (run records "Input port registers clocked ahead of the mean", "Whole sign-off with the slice budgets from the routed top" and "Hold buffer recovery on the routed levels, and a timing ECO by query") |
+| Hold buffers in the slice | none | 5,144; 2,858 on t13c | flow's count | explained by class (run record "Hold buffer recovery on the routed levels, and a timing ECO by query") |
 | Sign-off at both levels | SIGNOFF PASS | slice PASS, top PASS | `make signoff SIGNOFF_ARGS=--record` at 3372ccf, clean checkout; release 1.0 passed with `--release` at 858a7d0 | met |
 
 ## What is closed and what is open
@@ -123,12 +123,13 @@ Open:
 - Timing margins are thinner than at 77870b3: slice hold +2.0 ps, top
   setup +4.9 ps and hold +2.3 ps in sign-off, flat timing +6.4 ps and
   +2.3 ps.
-- The layouts of t13b, with the hold buffer recovery and the timing ECO,
+- The layouts of t13c, with the hold buffer recovery and the timing ECO,
   have not been through sign-off. Flat timing gives setup +8.4 ps and hold
-  +4.9 ps on them. The slice's finish stage reads -5.2 ps of hold on
-  `rw_data[419]` with the constraints read before the parasitics, and +4.9
-  ps at worst with them read after, as sign-off reads them.
-- The top keeps 12,621 hold buffers after the recovery, most of them on
+  +4.9 ps on them. The flow reads the constraints before the parasitics and
+  sign-off after them; the port delays then count from different
+  registers, and on one top of that series shift hold at FF read 12.0 ps
+  one way and 2.1 ps the other.
+- The top keeps 12,795 hold buffers after the recovery, most of them on
   input port paths and scan chains, where the 12 ps hold margin needs them.
 - Sign-off's extraction and the flow's parted by 26.9 ps on one spine path,
   and their timing of one shift hold path by 25.5 ps; neither is traced to
