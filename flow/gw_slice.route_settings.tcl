@@ -35,6 +35,22 @@ set route(eco_setup_margin) 8
 # Flat timing reads hold inside the slice a few ps worse than the slice alone.
 set route(hold_margin) 8
 set route(repair_rounds) 3
+# Hold buffer recovery. A miss with no removed buffer on its path, up to
+# this much, was moved by the rerouted nets beside it and stands; 0.7 ps was
+# seen on a slice path.
+set route(recover_tolerance) 1
+# The choice aims at the hold margin itself, since the trials put back what
+# the joined nets' routes take
+set route(recover_guard) 0
+set route(recover_rounds) 6
+# Beyond the tolerance, such a miss puts back the removed buffers within this
+# many um of its registers; on one top a rerouted clock wire cost 47 scan
+# inputs up to 4.3 ps
+set route(recover_reach) 20
+# Each pass chooses again on the routed wires of the last, until one finds
+# fewer buffers than this
+set route(recover_passes) 4
+set route(recover_least) 20
 # Sign-off read 490 ps on a long net that the repair on routed wires took to
 # be within the library's 320 ps, so the repairs aim lower
 set route(max_slew) 250

@@ -447,6 +447,22 @@ the SRAMs' typical-only views are estimates.
      - top
      - rebuilt around the slice's views from OpenROAD's extraction of the same slice; stopped at the listed ECO, whose names no longer fit
      - +11.2
+   * - v3
+     - 10ce891
+     - slice
+     - routed, repaired, scan enable tree repaired, slew ECO, hold buffers recovered (2,286 of 5,144 taken out)
+     - -5.9
+     - -6.1
+     - +4.9
+     - not read
+     - 0
+     - 45,856
+     - 22_hold_recovery
+   * - v3
+     - 4346df2
+     - top
+     - routed, repaired, hold buffers recovered (5,686 of 18,480 taken out), slew ECO, timing ECO (three swaps, one hold buffer); flat timing passes (setup +8.4 ps, hold +4.9 ps)
+     - +13.8
      - 0
      - +12.0
      - not read
@@ -497,3 +513,5 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 70,253
      - 21_scan_chains_tree
+     - 70,043
+     - 22_hold_recovery

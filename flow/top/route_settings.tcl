@@ -51,9 +51,35 @@ set route(setup_margin) 10
 # t9), so the repairs on routed wires keep 12 ps of hold
 set route(hold_margin) 12
 set route(repair_rounds) 3
-# Hold buffers come out of the paths that end under this setup slack where
-# hold allows (flow/eco_unhold.tcl)
-set route(unhold_setup_margin) 10
+# Hold buffer recovery. A miss with no removed buffer on its path, up to
+# this much, was moved by the rerouted nets beside it and stands; 0.7 ps was
+# seen on a slice path.
+set route(recover_tolerance) 1
+# The choice aims at the hold margin itself, since the trials put back what
+# the joined nets' routes take
+set route(recover_guard) 0
+set route(recover_rounds) 6
+# Beyond the tolerance, such a miss puts back the removed buffers within this
+# many um of its registers; on one top a rerouted clock wire cost 47 scan
+# inputs up to 4.3 ps
+set route(recover_reach) 20
+# Each pass chooses again on the routed wires of the last, until one finds
+# fewer buffers than this
+set route(recover_passes) 4
+set route(recover_least) 20
+# Timing ECO: cells on paths under the setup margin move to faster flavours,
+# endpoints under the hold margin get a buffer ahead of them
+set route(eco_rounds) 4
+set route(eco_hold_cell) BUFx2_ASAP7_75t_R
+set route(eco_shield_cell) BUFx4_ASAP7_75t_L
+# A load goes behind that buffer only with this much setup slack above the margin
+set route(eco_shield_slack) 30
+# Flat timing counts the output budgets from the mean over every register,
+# the slices' too, which sat 25 ps earlier than the top's own on t13c
+# (rw0_data[150]: +13.2 ps at the top, -12.0 ps flat), so the ECO keeps the
+# data outputs at this much setup
+set route(eco_output_ports) {rw* pass_out* hdr*_ready}
+set route(eco_output_margin) 35
 # Sign-off read 490 ps on a long net that the repair on routed wires took to
 # be within the library's 320 ps, so the repairs aim lower
 set route(max_slew) 250
