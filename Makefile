@@ -207,7 +207,7 @@ $(SLICE)/recovered.odb: $(SLICE)/recover.stamp
 	  || { tail -20 $(SLICE)/logs/recover.log; exit 1; }
 	@grep "^recover: .* removed" $(SLICE)/logs/recover.log
 
-SLICE_FINISH := flow/finish.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+SLICE_FINISH := flow/finish.tcl flow/parasitics.tcl flow/extract.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
 $(SLICE)/finish.stamp: $(SLICE)/recovered.odb FORCE
 	$(call stamp,$@,$(SLICE)/recovered.odb $(SLICE_FINISH) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
 $(SLICE)/final.odb: $(SLICE)/finish.stamp
@@ -397,7 +397,7 @@ eco-broken: $(TOP)/eco.odb
 	  scripts/checks/expect_failure.sh $(ECO_BROKEN) eco_timing "under 800 ps of setup" $(PNR_RUN) flow/eco_timing.tcl
 
 $(TOP)/finish.stamp: $(TOP)/eco_timed.odb FORCE
-	$(call stamp,$@,$(TOP)/eco_timed.odb flow/finish.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+	$(call stamp,$@,$(TOP)/eco_timed.odb flow/finish.tcl flow/parasitics.tcl flow/extract.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
 $(TOP)/final.odb: $(TOP)/finish.stamp
 	@echo "Filling and extracting ermenek_gw"
 	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/eco_timed.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(TOP)/final.def \

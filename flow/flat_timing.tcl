@@ -21,6 +21,22 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier ermenek_gw
 
+# Annotate each slice and then the spine. The constraints pick the register
+# that port delays count from by its clock arrival, so the wires come first,
+# as in sign-off.
+proc read_flat_parasitics {} {
+  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    puts "Reading $::env(FLAT_SLICE_SPEF) into $slice"
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+  }
+  puts "Reading $::env(FLAT_TOP_SPEF)"
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+read_flat_parasitics
+if {[info exists ::env(FLOW_SIGNOFF_TIMING_HOOK)] && $::env(FLOW_SIGNOFF_TIMING_HOOK) ne ""} {
+  source $::env(FLOW_SIGNOFF_TIMING_HOOK)
+}
+
 # Read the mode's constraints, and stop on an error. Behind a built tree the
 # port delays count from the mean arrival at the registers.
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
@@ -47,13 +63,8 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-# Annotate each slice and then the spine
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-  puts "Reading $::env(FLAT_SLICE_SPEF) into $slice"
-  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-}
-puts "Reading $::env(FLAT_TOP_SPEF)"
-read_spef $::env(FLAT_TOP_SPEF)
+# Annotate again, since the constraints set port loads after the first reading
+read_flat_parasitics
 report_parasitic_annotation -report_unannotated > $reports/$name.annotation.txt
 
 # Sort the drivers without full parasitics into constant ones, whose nets carry no timing, and the rest
