@@ -25,18 +25,21 @@ foreach mode $modes {
   define_scene ${mode}_fast -mode $mode -liberty $::env(FLOW_FAST_LIBS)
 }
 
-# Read the constraints before the wires, as the other stages of the flow
-# read them. Their port delays count from the register nearest the mean
-# clock arrival, which the parasitics move. Sign-off reads them after
-# extraction, and on one top the two orders put shift hold at FF 10 ps apart.
+# Extract, then read the constraints, then extract again. The port delays
+# count from the register nearest the mean clock arrival, which the wires
+# move, so the constraints are read on the wires as sign-off reads them; read
+# before them, the slice's shift hold at FF read about 10 ps better than in
+# sign-off, which found 144 input paths short by up to 2.5 ps. The second
+# extraction gives the port loads that the constraints set.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+extract_for_timing
 foreach {mode sdc} $::env(FLOW_MODE_SDCS) {
   read_sdc -mode $mode $sdc
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(FLOW_DONT_USE)
-set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 extract_for_timing
 set block [ord::get_db_block]
 

@@ -4,6 +4,15 @@ source $::env(FLOW_SETTINGS)
 source $::env(FLOW_ROUTE_SETTINGS)
 source [file join [file dirname [info script]] read_corners.tcl]
 read_db $::env(FLOW_INPUT)
+
+# Extract before the constraints, which pick the register that port delays
+# count from by its clock arrival on the wires, as sign-off does
+set spef [file rootname $::env(FLOW_OUTPUT)].input.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
