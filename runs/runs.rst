@@ -447,6 +447,12 @@ the SRAMs' typical-only views are estimates.
      - top
      - rebuilt around the slice's views from OpenROAD's extraction of the same slice; stopped at the listed ECO, whose names no longer fit
      - +11.2
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - not counted
+     - 20_correlation
    * - v3
      - 10ce891
      - slice
@@ -467,8 +473,8 @@ the SRAMs' typical-only views are estimates.
      - +12.0
      - not read
      - 0
-     - not counted
-     - 20_correlation
+     - 70,043
+     - 22_hold_recovery
    * - t13
      - f8fda76
      - top
@@ -513,5 +519,3 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 70,253
      - 21_scan_chains_tree
-     - 70,043
-     - 22_hold_recovery
