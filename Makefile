@@ -596,3 +596,4 @@ include tools/equiv.mk
 include mk/tests.mk
 include mk/checks.mk
 include mk/correlate.mk
+include mk/classes.mk

@@ -25,6 +25,9 @@ def main():
     parser.add_argument("modes", nargs="+", help="one output of input_hold.tcl a mode, at the same corner")
     args = parser.parse_args()
     modes = [read(path) for path in args.modes]
+    for path, ends in zip(args.modes, modes):
+        if not ends:
+            raise SystemExit(f"FAILED input hold: no path in {path}")
     classes = collections.defaultdict(list)
     for end, (kind, _, buffers, given) in modes[0].items():
         slacks = [mode[end][1] for mode in modes if end in mode]
