@@ -72,7 +72,14 @@ report_worst_slack -min -digits 1
 set_max_transition $route(max_slew) [current_design]
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin) -max_passes $route(repair_passes)
+# The level's delay cells serve the hold repair alone
+if {[info exists cts(hold_cells)]} {
+  unset_dont_use $cts(hold_cells)
+}
 repair_timing -hold -hold_margin $cts(hold_margin)
+if {[info exists cts(hold_cells)]} {
+  set_dont_use $cts(hold_cells)
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -16,7 +16,14 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 # leave out, then legalize
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
+# The level's delay cells serve the hold repair alone
+if {[info exists cts(hold_cells)]} {
+  unset_dont_use $cts(hold_cells)
+}
 repair_timing -hold -hold_margin $cts(shift_hold_margin)
+if {[info exists cts(hold_cells)]} {
+  set_dont_use $cts(hold_cells)
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -35,6 +35,10 @@ set cts(scan_order) 1
 # chains along the clock tree and hold buffers at their cause").
 set cts(hold_margin) 4
 set cts(shift_hold_margin) 8
+# The kit's delay cells give two to three times a buffer's delay in the
+# same area (HB4xp67 42 ps at FF into 1.4 fF, BUFx4 19 ps into 2.9 fF), so
+# the hold repairs behind the tree and in shift may use them
+set cts(hold_cells) {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing, below the grid's M8 and M9
 set route(repair_passes) 10
