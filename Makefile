@@ -9,7 +9,7 @@ SLICE := $(BUILD)/gw_slice
 TOP := $(BUILD)/ermenek_gw
 VIEWS := $(SLICE)/views
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-scan-repair slice-eco slice-recover slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-recover top-eco top-eco-timing top-finish slice-gds top-gds \
+.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-scan-repair slice-eco slice-recover slice-eco-timing slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-recover top-eco top-eco-timing top-finish slice-gds top-gds \
   check-floorplan check-floorplan-top pictures drop-maps signoff-csv handoff signoff release ci clean FORCE
 all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
@@ -22,6 +22,7 @@ slice-route: $(SLICE)/routed.odb
 slice-repair: $(SLICE)/repaired.odb
 slice-scan-repair: $(SLICE)/scan_repaired.odb
 slice-recover: $(SLICE)/recovered.odb
+slice-eco-timing: $(SLICE)/eco_timed.odb
 slice-eco: $(SLICE)/eco.odb
 slice-finish: $(SLICE)/final.odb
 top-synth: $(TOP)/synth.v
@@ -207,12 +208,24 @@ $(SLICE)/recovered.odb: $(SLICE)/recover.stamp
 	  || { tail -20 $(SLICE)/logs/recover.log; exit 1; }
 	@grep "^recover: .* removed" $(SLICE)/logs/recover.log
 
+# Endpoints under the hold margin in the level's own timing, each given a
+# buffer; the stage fails on any that stays under
+SLICE_ECO_TIMING := flow/eco_timing.tcl flow/read_modes.tcl $(FLOW_TRIAL_HOOK) flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+$(SLICE)/eco_timing.stamp: $(SLICE)/recovered.odb FORCE
+	$(call stamp,$@,$(SLICE)/recovered.odb $(SLICE_ECO_TIMING) $(filter %.sdc,$(SLICE_MODE_SDCS)) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(SLICE)/eco_timed.odb: $(SLICE)/eco_timing.stamp
+	@echo "Timing ECO on gw_slice"
+	@$(STAGE_ENV) FLOW_TRIAL_HOOK=$(FLOW_TRIAL_HOOK) FLOW_MODE_SDCS="$(SLICE_MODE_SDCS)" FLOW_INPUT=$(SLICE)/recovered.odb FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/eco_timing.tcl > $(SLICE)/logs/eco_timing.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/eco_timing.log; exit 1; }
+	@grep "^eco: .* hold buffers" $(SLICE)/logs/eco_timing.log | tail -1
+
 SLICE_FINISH := flow/finish.tcl flow/parasitics.tcl flow/extract.tcl flow/read_corners.tcl flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
-$(SLICE)/finish.stamp: $(SLICE)/recovered.odb FORCE
-	$(call stamp,$@,$(SLICE)/recovered.odb $(SLICE_FINISH) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
+$(SLICE)/finish.stamp: $(SLICE)/eco_timed.odb FORCE
+	$(call stamp,$@,$(SLICE)/eco_timed.odb $(SLICE_FINISH) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS))
 $(SLICE)/final.odb: $(SLICE)/finish.stamp
 	@echo "Filling and extracting gw_slice"
-	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/recovered.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(SLICE)/final.def \
+	@$(STAGE_ENV) FLOW_INPUT=$(SLICE)/eco_timed.odb FLOW_SDC=$(word 1,$(SLICE_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(SLICE)/final.def \
 	  FLOW_SPEF=$(SLICE)/final.spef \
 	  $(PNR_RUN) flow/finish.tcl > $(SLICE)/logs/finish.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/finish.log; exit 1; }

@@ -6,6 +6,10 @@ source $::env(FLOW_TRIAL_HOOK)
 set setup_margin $route(setup_margin)
 set hold_margin $route(hold_margin)
 set rounds $route(eco_rounds)
+set checks {setup hold}
+if {[info exists route(eco_checks)]} {
+  set checks $route(eco_checks)
+}
 if {[info exists ::env(FLOW_ECO_MARGINS)]} {
   lassign $::env(FLOW_ECO_MARGINS) setup_margin hold_margin rounds
 }
@@ -59,7 +63,10 @@ set holds 0
 set shields 0
 # Setup misses, with the wider margin of the data output ports
 proc setup_misses {} {
-  global setup_margin route
+  global setup_margin route checks
+  if {"setup" ni $checks} {
+    return [dict create]
+  }
   set ends [under_margin max $setup_margin]
   set ports [get_ports -quiet $route(eco_output_ports)]
   if {[llength $ports] == 0} {
@@ -79,7 +86,7 @@ proc setup_misses {} {
 for {set round 1} {$round <= $rounds} {incr round} {
   set setup_ends [setup_misses]
   set hold_ends [under_margin min $hold_margin]
-  puts "eco: round $round, [dict size $setup_ends] endpoints under $setup_margin ps of setup (data outputs $route(eco_output_margin) ps), [dict size $hold_ends] under $hold_margin ps of hold"
+  puts "eco: round $round, [dict size $setup_ends] endpoints under $setup_margin ps of setup, [dict size $hold_ends] under $hold_margin ps of hold"
   if {[dict size $setup_ends] == 0 && [dict size $hold_ends] == 0} {
     break
   }

@@ -54,6 +54,18 @@ set route(recover_least) 20
 # Sign-off read 490 ps on a long net that the repair on routed wires took to
 # be within the library's 320 ps, so the repairs aim lower
 set route(max_slew) 250
+# Timing ECO: endpoints under the hold margin get a buffer ahead of them.
+# Setup is left to the repairs, since the flow reads the output ports' setup
+# up to 26 ps below sign-off's (run record "Flow timing against sign-off's").
+# The scan enable repair and the slew ECO follow the repairs, and left 31
+# endpoints under the margin on t16, one of them a scan hop that sign-off
+# read at -0.4 ps.
+set route(eco_checks) {hold}
+set route(eco_rounds) 4
+set route(eco_hold_cell) BUFx2_ASAP7_75t_R
+set route(eco_shield_cell) BUFx4_ASAP7_75t_L
+set route(eco_shield_slack) 30
+set route(eco_output_ports) {}
 
 # Finish, with fill of each threshold voltage, since rows keep their implant
 set finish(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
