@@ -12,7 +12,8 @@ INPUT_HOLD_MODES := func shift
 
 .PHONY: hold-classes input-hold
 
-# Count each level's hold buffers by where they sit, before and after the recovery: $1 level
+# Count each level's hold buffers (the repairs' hold* and the timing ECO's eco_hold*)
+# by where they sit, before and after the recovery: $1 level
 define hold_classes_level
 	@for stage in BEFORE AFTER; do \
 	  case $$stage in BEFORE) db=$(CLASSES_BEFORE_$1);; AFTER) db=$(CLASSES_AFTER_$1);; esac; \

@@ -74,7 +74,7 @@ def main():
 
     # Sort hold buffers by where they sit
     sides = {row[0]: (kinds(row[2]), kinds(row[3])) for row in read_lines(arguments.structure + ".buffers", (4,))}
-    classes = collections.Counter(buffer_class(*sides[name]) for name in sides if name.startswith("hold"))
+    classes = collections.Counter(buffer_class(*sides[name]) for name in sides if name.startswith(("hold", "eco_hold")))
     held = sum(classes.values())
     print(f"\nport clocks: {held} hold buffers by where they sit")
     for label, count in classes.most_common():
