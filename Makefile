@@ -210,7 +210,7 @@ $(SLICE)/recovered.odb: $(SLICE)/recover.stamp
 
 # Endpoints under the hold margin in the level's own timing, each given a
 # buffer; the stage fails on any that stays under
-SLICE_ECO_TIMING := flow/eco_timing.tcl flow/read_modes.tcl $(FLOW_TRIAL_HOOK) flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
+SLICE_ECO_TIMING := flow/eco_timing.tcl flow/read_modes.tcl flow/parasitics.tcl flow/extract.tcl $(FLOW_TRIAL_HOOK) flow/gw_slice.settings.tcl flow/gw_slice.route_settings.tcl
 $(SLICE)/eco_timing.stamp: $(SLICE)/recovered.odb FORCE
 	$(call stamp,$@,$(SLICE)/recovered.odb $(SLICE_ECO_TIMING) $(filter %.sdc,$(SLICE_MODE_SDCS)) $(SLICE_SDC) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
 $(SLICE)/eco_timed.odb: $(SLICE)/eco_timing.stamp
@@ -390,7 +390,7 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 # Endpoints under the routing margins in the level's own timing, mended by
 # faster flavours and buffers; the stage fails on any that stays under
 $(TOP)/eco_timing.stamp: $(TOP)/eco.odb FORCE
-	$(call stamp,$@,$(TOP)/eco.odb flow/eco_timing.tcl flow/read_modes.tcl $(FLOW_TRIAL_HOOK) $(filter %.sdc,$(TOP_MODE_SDCS)) $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+	$(call stamp,$@,$(TOP)/eco.odb flow/eco_timing.tcl flow/read_modes.tcl flow/parasitics.tcl flow/extract.tcl $(FLOW_TRIAL_HOOK) $(filter %.sdc,$(TOP_MODE_SDCS)) $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
 $(TOP)/eco_timed.odb: $(TOP)/eco_timing.stamp
 	@echo "Timing ECO on ermenek_gw"
 	@$(TOP_STAGE_ENV) FLOW_TRIAL_HOOK=$(FLOW_TRIAL_HOOK) FLOW_MODE_SDCS="$(TOP_MODE_SDCS)" FLOW_INPUT=$(TOP)/eco.odb FLOW_OUTPUT=$@ \

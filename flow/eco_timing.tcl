@@ -15,6 +15,21 @@ if {[info exists ::env(FLOW_ECO_MARGINS)]} {
 }
 
 source [file join [file dirname [info script]] read_modes.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+
+# Where the level asks for it, time on OpenROAD's extraction, as sign-off
+# does, in place of the layout tool's. The trials route and extract with the
+# layout tool, so this follows each one.
+proc signoff_wires {} {
+  global route
+  if {![info exists route(eco_extraction)] || $route(eco_extraction) ne "signoff"} {
+    return
+  }
+  set spef [file join [file dirname $::env(FLOW_OUTPUT)] eco_timing.spef]
+  extract_as_signoff "" $spef
+  read_spef $spef
+}
+signoff_wires
 
 set faster {_R _L _L _SL}
 set hold_cell $route(eco_hold_cell)
@@ -192,6 +207,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$edits} {
     puts "eco: round $round, [trial_route] router markers"
     trial_keep
+    signoff_wires
   }
   puts "eco: round $round, $swapped cells swapped, $holds hold buffers, $shields shield buffers so far"
 }

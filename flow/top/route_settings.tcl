@@ -84,6 +84,10 @@ set route(eco_shield_slack) 30
 # data outputs at this much setup
 set route(eco_output_ports) {rw* pass_out* hdr*_ready}
 set route(eco_output_margin) 35
+# The ECO times on OpenROAD's extraction, as sign-off does. On t17 the
+# layout tool's extraction gave the slice pin rw_data[693] of u_slice0 less
+# of its 30 fF wire, so the ECO read +10.2 ps where sign-off read -1.4 ps
+set route(eco_extraction) signoff
 # Sign-off read 490 ps on a long net that the repair on routed wires took to
 # be within the library's 320 ps, so the repairs aim lower
 set route(max_slew) 250
