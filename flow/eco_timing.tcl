@@ -153,8 +153,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
       set load_pin [string map {"\\\[" "\[" "\\\]" "\]"} [$load getName]]/A
     }
+    # A kept port buffer is kept for the move only, as its net changes and it does not
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
     set added [insert_buffer -load_pins [get_pins $load_pin] -buffer_cell [lindex [get_lib_cells $hold_cell] 0] \
       -buffer_name eco_hold$holds -net_name eco_hold${holds}_net -location [location $load]]
+    $load setDoNotTouch $kept
     if {$added eq ""} {
       error "eco: no buffer went in ahead of $end"
     }
