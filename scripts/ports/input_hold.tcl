@@ -26,7 +26,7 @@ foreach {class patterns} {
     set previous ""
     foreach point [get_property $path_end points] {
       set arrival [get_property $point arrival]
-      if {[regexp {^hold[0-9]+/Y$} [get_full_name [get_property $point pin]]] && $previous ne ""} {
+      if {[regexp {^(eco_)?hold[0-9]+/Y$} [get_full_name [get_property $point pin]]] && $previous ne ""} {
         set given [expr {$given + $arrival - $previous}]
         incr buffers
       }
