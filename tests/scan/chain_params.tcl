@@ -54,7 +54,7 @@ proc match_netlist {netlist order_file names} {
 }
 
 # Hold each chain's order to the netlist's wiring, from its scan_in port through
-# buffers and inverters to SI and on from QN, so that a stale order fails too
+# buffers, delay cells and inverters to SI and on from QN, so that a stale order fails too
 proc match_order {netlist order_file chains} {
   set text [join [read_lines $netlist] " "]
   set through [dict create]
@@ -71,7 +71,7 @@ proc match_order {netlist order_file chains} {
     if {[string match SDFH* $cell] && [dict exists $nets SI] && [dict exists $nets QN]} {
       dict lappend scan_input [dict get $nets SI] $name
       dict set scan_output $name [dict get $nets QN]
-    } elseif {[regexp {^(BUF|INV)} $cell] && [dict exists $nets A] && [dict exists $nets Y]} {
+    } elseif {[regexp {^(BUF|HB|INV)} $cell] && [dict exists $nets A] && [dict exists $nets Y]} {
       dict lappend through [dict get $nets A] [dict get $nets Y]
     }
   }
