@@ -519,3 +519,58 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 70,253
      - 21_scan_chains_tree
+   * - t16
+     - 47c0287
+     - slice
+     - from synthesis at 8 threads: routed, repaired, scan enable tree repaired, slew ECO, hold buffers recovered (2,192 of 5,147 taken out); sign-off failed hold at FF by 0.4 ps
+     - -10.0
+     - not read
+     - +3.8
+     - not read
+     - 0
+     - 46,019
+     - 23_delay_cells
+   * - t16
+     - 47c0287
+     - top
+     - around t16's slice: hold buffers recovered (3,815 of 14,009 taken out), slew ECO, timing ECO (seven swaps, one hold buffer); 10,195 hold buffers; no sign-off
+     - +10.1
+     - not read
+     - +12.0
+     - not read
+     - 0
+     - not counted
+     - 23_delay_cells
+   * - t17
+     - 657f792
+     - slice
+     - as t16, with the timing ECO for hold alone after the recovery (34 buffers); whole sign-off passed (setup +12.1 ps, hold +2.6 ps); 2,989 hold buffers
+     - -10.0
+     - not read
+     - +8.0
+     - not read
+     - 0
+     - 46,053
+     - 23_delay_cells
+   * - t17
+     - 657f792
+     - top
+     - around t17's slice, with the kit's delay cells in the hold repairs before routing; hold buffers recovered (1,844 of 9,775 taken out); 7,931 hold buffers; sign-off failed setup by 1.4 ps on u_slice0/rw_data[693]
+     - +10.2
+     - not read
+     - +12.0
+     - not read
+     - 0
+     - not counted
+     - 23_delay_cells
+   * - t18
+     - 3c6be6d
+     - top
+     - as t17, with the timing ECO on OpenROAD's extraction (46 swaps, 574 hold buffers); flat timing passes (setup +11.2 ps, hold +2.6 ps); 8,505 hold buffers
+     - +11.3
+     - not read
+     - +12.0
+     - not read
+     - 0
+     - not counted
+     - 23_delay_cells

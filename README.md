@@ -12,6 +12,21 @@ writes and MBIST results, and the MBIST controller.
 
 ![Routed top level: four slices beside the spine](doc/images/ermenek_gw_routed.png)
 
+**Release 1.1 is not made yet.** Its layouts are to be those of run t18:
+the slice of t17 and the top of t18, built at commit 3c6be6d from the
+build folder of run t16 (which started empty at 47c0287), each stage redone
+where its inputs had changed; the commits after 3c6be6d change records,
+counting targets, documents and the scan simulation's chain trace only. The
+slice passed the whole sign-off (`make signoff SIGNOFF_ARGS=--record` on
+t17, 28 checks). The top of t17 failed it on one check, slack, by 1.4 ps of
+setup on one path, and t18's top mends that path; t18's top has been
+through sign-off's slack check alone (it passed, setup +11.7 ps and hold +12.0 ps), flat timing,
+equivalence, the own checks and both simulations (run record "Hold buffers
+with the kit's delay cells, and the slice's hold ECO"). runs/signoff.csv
+still holds the figures of 3372ccf. The release run, `make release` once
+from a clean checkout with an empty build folder and an empty home folder,
+has not been made, and the hand-off views of t18 have not been built.
+
 **Release 1.0 is commit 858a7d0.** From a clean checkout of it, with an
 empty build folder and an empty home folder, `make release` rebuilt both
 levels from synthesis to GDS and ended in SIGNOFF PASS under sign-off's
@@ -20,56 +35,65 @@ project's 14 own checks and the scan shift and reset simulations, and built
 and read back every hand-off view (run record "Release 1.0"). The release
 layouts are those of runs r15 (slice) and t6 (top), byte for byte. The RTL
 is frozen at commit ef01f40 (implementation plan, section RTL freeze).
+Later commits build other layouts: to rebuild release 1.0, check out
+858a7d0 and run `make release` there with an empty build folder.
 
-Since commit 77870b3 the flow builds the top with a clock plan for its
-input port registers by default (run record "Input port registers clocked
-ahead of the mean"); `make PORT_SKEW=0` leaves it out, as release 1.0 did.
-Release 1.0's layouts are built from its own commit.
+What the flow does since release 1.0, each by default:
 
-Since commit 3372ccf the slice is laid out and signed off against a budget
-for each pin, taken from the spine's share on the routed top (implementation
-plan, section Slice port budgets). Its scan enable tree is repaired on
-routed wires, and the top takes hold buffers out of paths that miss setup
-and applies a listed ECO from sign-off's report. Its layouts, t12 (slice)
-and t12c (top), passed the whole sign-off at both levels from a clean
-checkout of that commit, with the own checks and both simulations (run record "Whole sign-off with the slice budgets
-from the routed top"). Neither is a release. Tools and their versions are
-in tools/README.rst.
+- The top's input port registers are clocked ahead of the mean within
+  sign-off's 37 ps window (since 77870b3, run record "Input port registers
+  clocked ahead of the mean"); `make PORT_SKEW=0` leaves the plan out.
+- The slice is laid out and signed off against a budget for each pin from
+  the spine's share on the routed top (since 3372ccf, implementation plan,
+  section Slice port budgets), and its scan enable tree is repaired on
+  routed wires.
+- The scan chains are wired along the clock tree, leaf net by leaf net, and
+  the hold repairs before routing keep 4 ps (8 ps in shift) at the top (run
+  record "Scan chains along the clock tree and hold buffers at their
+  cause").
+- Both levels take out the hold buffers that the routed wires no longer
+  need (`flow/hold_recover.tcl`), and mend the endpoints under the routing
+  margins from their own timing (`flow/eco_timing.tcl`; hold alone at the
+  slice) in place of a listed ECO (run record "Hold buffer recovery on the
+  routed levels, and a timing ECO by query").
+- The top's hold repairs before routing may use the kit's delay cells
+  HB2xp67 to HB4xp67 (run record "Hold buffers with the kit's delay cells,
+  and the slice's hold ECO").
+- The finished levels are extracted by OpenROAD's extractor, as sign-off
+  extracts them, and `make correlate` compares the flow's final slack with
+  sign-off's endpoint by endpoint (run record "Flow timing against
+  sign-off's").
 
-Since commit 4346df2 both levels take out the hold buffers that the routed
-wires no longer need, in every mode (`flow/hold_recover.tcl`), and the top
-mends the endpoints under its routing margins from its own timing
-(`flow/eco_timing.tcl`) in place of the listed ECO. Its layouts, v3, pass
-flat timing, equivalence and the routing checks, but have not been through
-sign-off (run record "Hold buffer recovery on the routed levels, and a
-timing ECO by query").
+Tools and their versions are in tools/README.rst.
 
 ## Targets and results
 
-Every figure comes from the whole sign-off at 3372ccf (layouts t12 and
-t12c), unless the row says otherwise; run record "Release 1.0" gives the
-release's. Every figure that rests on the SRAMs' typical-only views is an
-estimate.
+Figures come from run t18 (its slice is t17's, byte for byte): the slice's
+from the whole sign-off of t17, the top's from the runs named in the row,
+all in run record "Hold buffers with the kit's delay cells, and the slice's
+hold ECO". Release 1.0's are in run record "Release 1.0". Every figure that
+rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Header to rewrite | at most 17 cycles | 15 | sign-off bench, `workload` | met |
-| Packet interval per pipe | 3 cycles | 3.0 | sign-off bench, `workload` | met |
-| MBIST run | under 50,000 cycles | 5,162 | sign-off bench, `mbist` | met |
-| Slice setup, SS, all modes | 0 ps | +9.4 ps | sign-off slack, slice | met |
-| Slice hold, SS and FF, all modes | 0 ps | +2.0 ps | sign-off slack, slice | met |
-| Top setup and hold, SS and FF, all modes | 0 ps | setup +4.9 ps, hold +2.3 ps | sign-off slack (54 of 54), top | met |
-| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps | setup +6.4 ps, hold +2.3 ps at worst | own checks, flat timing | met |
-| Slice utilization | 63% | 65.2% after routing (placement at 56.5% on r15) | own checks | met within the check's 62 to 69% |
-| SLVT share | at most 28% of cells | slice 9.3%, top 13.9% | own checks | met |
-| Static IR drop, top alone, per rail | 2% | VDD 1.70%, VSS 1.49%, with each slice's 85.08 mW counted | sign-off ir, top | met |
-| Static IR drop, slice + top, per rail | 3% | VDD 2.65%, VSS 2.40% | own checks | met |
-| Scan chains | at most 1,500 flops | slice 838, spine 1,149 | own checks, scan-sim | met |
-| Chip cells as placed | about 310,000 | 267,876 standard cells (top 75,356, each slice 48,130) and 48 SRAMs (G = 8) | sign-off placed cells | below; G kept at 8 (record "Choice of G from the first placements") |
-| Power, typical corner, workload | none | 368.7 mW (each slice 85.08 mW) | sign-off power, top | estimate (SRAM views) |
-| Hold buffers at the top | none | 17,805 (e3: 17,408; release 1.0: 20,308); 12,795 on v3 | flow's count | explained by class (run records "Input port registers clocked ahead of the mean", "Whole sign-off with the slice budgets from the routed top" and "Hold buffer recovery on the routed levels, and a timing ECO by query") |
-| Hold buffers in the slice | none | 5,144; 2,858 on v3 | flow's count | explained by class (run record "Hold buffer recovery on the routed levels, and a timing ECO by query") |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS, top PASS | `make signoff SIGNOFF_ARGS=--record` at 3372ccf, clean checkout; release 1.0 passed with `--release` at 858a7d0 | met |
+| Header to rewrite | at most 17 cycles | 15 | sign-off bench, `workload` (t17) | met |
+| Packet interval per pipe | 3 cycles | 3.0 | sign-off bench, `workload` (t17) | met |
+| MBIST run | under 50,000 cycles | 5,162 | sign-off bench, `mbist` (t17) | met |
+| Slice setup, SS, all modes | 0 ps; no worse than +9.4 ps (3372ccf) | +12.1 ps | sign-off slack, slice (t17) | met |
+| Slice hold, SS and FF, all modes | 0 ps; no worse than +2.0 ps | +2.6 ps | sign-off slack, slice (t17) | met |
+| Top setup and hold, SS and FF, all modes | 0 ps; no worse than +4.9 ps and +2.3 ps | setup +11.7 ps, hold +12.0 ps | sign-off slack alone, top (t18); t17 failed setup by 1.4 ps | met in sign-off's slack check; the whole sign-off of t18 is still to run |
+| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps; no worse than +6.4 ps and +2.3 ps | setup +11.2 ps, hold +2.6 ps at worst | own checks, flat timing (t18) | met |
+| Slice utilization | 63% | 63.9% after routing | own checks (t18) | met within the check's 62 to 69% |
+| SLVT share | at most 28% of cells | slice 10.0%, top 15.3% | own checks (t18) | met |
+| Static IR drop, top alone, per rail | 2% | passed on t17; the figures went unrecorded, since that run was stopped before its end | sign-off ir, top (t17) | passed on t17, to be measured on t18 |
+| Static IR drop, slice + top, per rail | 3% | not run on t17 or t18 (it reads the sign-off runs' figures) | own checks | open |
+| Scan chains | at most 1,500 flops | slice 838, spine 1,149 | own checks, scan-sim (t18) | met |
+| Chip cells as placed | about 310,000 | 250,046 standard cells (top 65,834, each slice 46,053) and 48 SRAMs (G = 8) | own checks' cell counts (t18) | below; G kept at 8 (record "Choice of G from the first placements") |
+| Power, typical corner, workload | none; before and after | slice 85.07 mW, leakage 1.66 mW (t17); the top's power check passed on t17, its figures unrecorded | sign-off power (t17; 3372ccf: top 368.7 mW, leakage 0.20 mW; slice 85.08 mW, leakage 1.65 mW) | estimate (SRAM views) |
+| Hold buffers at the top | at most 9,000, from 17,805 | 8,505 (t17: 7,931; t16: 10,195) | `make hold-classes` | met |
+| Hold buffers in the slice | fewer than 5,144 | 2,989 | `make hold-classes` | met |
+| Flow timing against sign-off's | 95% of the 100 worst endpoints of each mode and corner within 5 ps | slice 87.8% (t17); top 99.6% (t18) | `make correlate` | met at the top; not at the slice, where every miss is an output port's setup, explained in the run record |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (t17); top FAIL on t17 (slack), slack alone PASS on t18 | `make signoff SIGNOFF_ARGS=--record` on t17; release 1.0 passed with `--release` at 858a7d0 | open for t18's top |
 
 ## What is closed and what is open
 
@@ -87,9 +111,8 @@ Closed:
 - Constraints of both levels in the three modes, and the flow of both levels
   from synthesis through scan, floorplan, placement, clock trees, routing,
   the repairs on routed wires (the slice's scan enable tree among them),
-  the hold buffer recovery of both levels, a slew ECO, the top's timing
-  ECO, fill, extraction
-  and GDS. The
+  the hold buffer recovery of both levels, a slew ECO, the timing ECO of
+  each level, fill, extraction and GDS. The
   flow repeats exactly at its pinned 8 threads, and the GDS files carry no
   time stamps, so the same layout gives the same file.
 - The top's static IR drop: an M7 feed over each slice's centre took it
@@ -114,29 +137,39 @@ Closed:
   budget for each pin from the spine's share on the routed top, and the top
   built around it passes the whole sign-off and flat timing at 3372ccf
   (run record "Whole sign-off with the slice budgets from the routed top").
+- Hold buffers: 8,505 at the top (from 17,805 at 3372ccf) and 2,989 in
+  the slice (from 5,144), counted by class before and after the recovery
+  (`make hold-classes`); the top's input port paths' hold against what
+  their buffers give (`make input-hold`). Both levels' flat timing passes
+  with setup +11.2 ps and hold +2.6 ps, and the top's sign-off slack is
+  +11.7 ps and +12.0 ps, against +4.9 and +2.3 at 3372ccf.
 - The top's placement slack: -22.8 ps against CI's -37 ps bar, so
   signoff/pending is empty (causes in run record "Placement slack at the
   top, at its cause").
 
 Open:
 
-- Timing margins are thinner than at 77870b3: slice hold +2.0 ps, top
-  setup +4.9 ps and hold +2.3 ps in sign-off, flat timing +6.4 ps and
-  +2.3 ps.
-- The layouts of v3, with the hold buffer recovery and the timing ECO,
-  have not been through sign-off. Flat timing gives setup +8.4 ps and hold
-  +4.9 ps on them. The flow reads the constraints before the parasitics and
-  sign-off after them; the port delays then count from different
-  registers, and on one top of that series shift hold at FF read 12.0 ps
-  one way and 2.1 ps the other.
-- The top keeps 12,795 hold buffers after the recovery, most of them on
-  input port paths and scan chains, where the 12 ps hold margin needs them.
-- The flow now extracts its finished levels with OpenROAD's extractor, as
-  sign-off does. On the layouts of 3372ccf, 87.2% of the slice's and 99.8%
-  of the top's worst endpoints agree with sign-off within 5 ps (`make
-  correlate`); what still parts is output ports' setup, which the layout
-  tool counts from the reference register's early clock arrival, up to
-  27 ps below sign-off (run record "Flow timing against sign-off's").
+- Release 1.1: the whole sign-off of t18's top, runs/signoff.csv from a
+  whole sign-off of the release layouts, and `make release` from a clean
+  checkout. t18's top passed sign-off's slack check alone; t17's top,
+  which differs by the timing ECO's 46 swaps and 574 buffers, failed its
+  whole sign-off only on slack and was stopped with 9 checks unreported
+  (routing, clocks, exceptions, constrained, sdc, levels, goals, faults,
+  record).
+- The top's power, leakage and IR drop after the hold buffer work have no
+  recorded figures; the slice's are 85.07 mW and 1.66 mW (3372ccf: 85.08
+  and 1.65). The own checks' IR sum did not run on t17 or t18.
+- The stages between routing and fill time on the layout tool's
+  extraction, which differs from sign-off's on long spine wires and on a
+  slice clock branch; the slice's hold ECO and the top's timing ECO on
+  OpenROAD's extraction stand between them and fill. The slice's final
+  timing agrees with sign-off's within 5 ps on 87.8% of its worst
+  endpoints, short of 95%: every miss is an output port's setup (run
+  records "Flow timing against sign-off's" and "Hold buffers with the
+  kit's delay cells, and the slice's hold ECO").
+- CI's last rehearsal, on a clean clone of fe2c955 beside a whole sign-off
+  and a slack check, passed all 20 steps in 3,159 s; alone it has taken
+  about 20 minutes (run record "CI in about half an hour").
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
 
@@ -158,6 +191,7 @@ folder elsewhere; everything in it is rebuilt from the committed files.
 | `make eco-broken` | runs the top's timing ECO once against an 800 ps setup margin, which no layout meets, and passes only if the ECO fails |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations; their `-broken` targets fail on purpose |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, abstract, Liberty and SPEF for each corner, netlist, one SDC for each mode), each read back into the tool that uses it; `make handoff-broken` shows the read-back failing on a broken copy of each view |
+| `make hold-classes`, `make input-hold` | each level's hold buffers by class on the recovery's input and the final database, and the top's input port paths' hold at FF against what their buffers give; tables in build/classes |
 | `make pictures` | the layout pictures in doc/images |
 | `make drop-maps`, `make signoff-csv` | the drop maps of the top's rails, and runs/signoff.csv from the figures that the whole sign-off runs in build/signoff record |
 
