@@ -252,6 +252,6 @@ recovery, the timing ECO of both levels, the kit's delay cells in the top's
 hold repairs and an empty home folder, passed all 20 steps in 3,159 s. It
 ran beside the top's whole sign-off of t17 until that run was stopped 20
 minutes in, and beside t18's slack check throughout; the machine's 47 GB
-were all in use at one point. Its longest steps were top_layout (1,044 s),
-top_function (984 s), slice_layout (1,636 s) and slice_early (1,175 s). Its
-lock check had no lock folder beside the clone.
+were all in use at one point. Its longest steps were top_route (1,679 s),
+slice_layout (1,636 s), slice_function (1,189 s) and slice_early
+(1,175 s). Its lock check had no lock folder beside the clone.
