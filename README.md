@@ -20,8 +20,9 @@ counting targets, documents and the scan simulation's chain trace only. The
 slice passed the whole sign-off (`make signoff SIGNOFF_ARGS=--record` on
 t17, 28 checks). The top of t17 failed it on one check, slack, by 1.4 ps of
 setup on one path, and t18's top mends that path; t18's top has been
-through sign-off's slack check alone (it passed, setup +11.7 ps and hold +12.0 ps), flat timing,
-equivalence, the own checks and both simulations (run record "Hold buffers
+through sign-off's slack check alone (it passed, setup +11.7 ps and hold
++12.0 ps), flat timing, equivalence, the own checks but the IR sum, and
+both simulations (run record "Hold buffers
 with the kit's delay cells, and the slice's hold ECO"). runs/signoff.csv
 still holds the figures of 3372ccf. The release run, `make release` once
 from a clean checkout with an empty build folder and an empty home folder,
