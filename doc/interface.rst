@@ -630,16 +630,41 @@ of a window leaves 15 cycles after its last beat: counting the edge at which
 ``rwN_valid`` is high for that packet after edge 15. The limit is 17.
 Results leave in the order of their windows, punted or not.
 
-``rwN_valid`` and the result stay unchanged until taken. ``hdrN_ready`` is
-lowered, without losing a beat, while results wait at the north port, while
-the slice is clearing its tables, and while ``mbist_mode`` is high. The
-spine's input buffer holds two beats, so while the slice takes none,
-``hdrN_ready`` falls once the buffer has taken two.
-The slice takes at most one window every three cycles; a short window
-occupies its three cycles too. The 15-cycle latency, and the limit of 17,
-hold for windows that arrive at most one every three cycles. Windows sent
-faster, as short windows can be, wait in the port buffers, and the windows
-behind them can take longer until the pipe has been idle for two cycles.
+The slice holds each window for three cycles, or for one cycle a beat when
+it has more than three, so a short window takes as long as a whole one. The
+15-cycle latency and the limit of 17 hold while the last beat of each window
+is taken at least that long after the last beat of the window before. A
+window sent sooner waits in the port buffers, and its wait carries over to
+the windows behind it. While intake is open and ``rwN_ready`` is high,
+window ``k`` of ``b(k)`` beats, with edge 0 at ``t(k)``, leaves
+``15 + late(k)`` cycles after its last beat, where ``late`` is 0 before the
+first window and::
+
+    late(k) = max(0, late(k-1) + max(3, b(k)) - (t(k) - t(k-1)))
+
+Because the port buffers then hold back the port, a three-beat window behind
+short windows leaves within 18 cycles, a short window within 24 and a longer
+window within 16. A window of three or more beats that follows nine idle
+cycles at the port (``hdrN_valid`` low) leaves in 15 cycles again, and so
+does a short window after eleven.
+
+``rwN_valid`` and the result stay unchanged until taken, and no beat is
+lost while ``hdrN_ready`` is low. The spine has a two-entry buffer at each
+end of a pipe, the south buffer for header beats and the north buffer for
+results. With ``rwN_ready`` low and three-beat windows back to back, a pipe
+takes nine windows (seven that the slice counts and two results in the north
+buffer), then two beats into the south buffer, before ``hdrN_ready`` falls.
+With other traffic the slice can count one window fewer, and up to two more
+beats can wait in its own input buffer. While the slice clears its tables it
+takes no beat, and ``hdrN_ready`` falls once the south buffer holds two.
+
+Once ``mbist_mode`` has passed its synchronizer, on the fifth ``core_clk``
+edge that samples it high, a pipe completes the window it has begun by then
+and takes at most two beats into the south buffer after it. This holds
+while windows of up to three beats come at most one every three cycles.
+Behind short windows that wait in the buffers, or in a window of more than
+three beats, the buffers can fill first, and the rest of that window is
+taken once intake opens again.
 
 ``pass_out`` equals ``pass_in`` three ``core_clk`` cycles before, in every
 cycle, also during and after a core reset.
@@ -745,8 +770,9 @@ AHB-Lite registers
 
 Only word transfers at word addresses are supported. Any other size, an
 address with ``ahb_haddr[1:0]`` not zero, an address that is not listed, and a
-write to a read-only register get a two-cycle ERROR response and change
-nothing. IDLE and BUSY transfers get an OKAY response with no wait.
+write to a read-only register get a two-cycle ERROR response at once, also
+while busy is high, and change nothing. IDLE and BUSY transfers get an OKAY
+response with no wait. Bits that a register does not list read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -765,7 +791,7 @@ nothing. IDLE and BUSY transfers get an OKAY response with no wait.
      - COMMAND
      - RW
      - none
-     - a write starts a command; bits 7:0 index, 11:8 target, 15:12 slice mask, 16 operation (0 table write, 1 MBIST run); other bits read as 0
+     - a write starts a command; bits 7:0 index, 11:8 target, 15:12 slice mask, 16 operation (0 table write, 1 MBIST run)
    * - 0x24
      - STATUS
      - RO
@@ -778,11 +804,15 @@ nothing. IDLE and BUSY transfers get an OKAY response with no wait.
      - fail bit of each SRAM of slice N in bits G+3:0 (see MBIST)
 
 STATUS busy is high from the data phase of a COMMAND write until the command
-has ended and the handshake has returned to rest. While busy is high, a
-write to STAGEk or COMMAND waits with ``ahb_hreadyout`` low, and completes
-in the cycle after busy falls. Reads never wait. The staging and command
-registers have no reset, so an AHB-Lite reset never changes an entry or
-command that the core side may be copying.
+has ended and the handshake has returned to rest, or until an AHB-Lite reset
+(see Resets). While busy is high, a write to STAGEk or COMMAND waits with
+``ahb_hreadyout`` low, and completes in the cycle after busy falls. Reads
+never wait. Poll STATUS until busy is low before you write STAGEk or COMMAND,
+because a waiting write holds the bus, and every other target on it, for up
+to a whole MBIST run, or until ``mbist_mode`` falls when the command waits
+for the clear after a run. The staging and command registers have no reset,
+so an AHB-Lite reset never changes an entry or command that the core side may
+be copying.
 
 MBIST
 -----
@@ -803,13 +833,18 @@ pipe, and writing COMMAND with operation 1 (the other fields are ignored). The
 command clears STATUS bits 1 to 3 and every MBIST_FAIL register. The core
 side starts the run once every slice reports an empty lookup pipeline, and
 only then do the collars take the SRAMs. Packets that were admitted before
-are delivered normally. When the run ends, the results are copied to the
-``hclk`` side, STATUS shows done, and the command ends. A run takes about
-5,200 ``core_clk`` cycles.
+are delivered normally. A window that still waits in the spine's south
+buffer when ``mbist_mode`` rises (as when its pipe's ``rwN_ready`` is low) is
+looked up after the run and the clear. When the run ends, the results are
+copied to the ``hclk`` side, STATUS shows done, and the command ends. A run
+takes about 5,200 ``core_clk`` cycles.
 
 If ``mbist_mode`` is low when the command reaches the core side, or falls
-during the run, the run stops, the collars release the SRAMs, and the command
-ends with STATUS done and aborted, with the fail bits found so far.
+before every slice reports an empty lookup pipeline, the command ends at once
+with STATUS done and aborted, the collars never take the SRAMs, and the
+tables are kept. If ``mbist_mode`` falls during the run, the run stops, the
+collars release the SRAMs, and the command ends with STATUS done and
+aborted, with the fail bits found so far.
 
 .. list-table:: Fail bit order in bist_fail and MBIST_FAILn
    :header-rows: 1
@@ -858,27 +893,51 @@ Resets
      - What it does alone
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles low
-     - Empties every pipe, queue and port buffer; results of packets
-       admitted before are lost. Clears the locators and configuration to 0
+     - Empties every pipe, queue and port buffer. ``hdrN_ready`` and
+       ``rwN_valid`` are low from the fifth ``core_clk`` edge after
+       ``core_rst_n`` falls, and windows and results still in the gateway
+       at that edge are lost. Clears the locators and configuration to 0
        (no locator valid, every group disabled). Stops an MBIST run. After
        release, and once ``mbist_mode`` is low, every slice clears its table
        SRAMs, with header intake closed and table commands held until the
-       clear ends (see Table clear).
-       A command that the ``hclk`` side still shows busy is carried out
-       after the clear. ``pass_out`` is not affected. The ``hclk`` side is
-       not affected.
+       clear ends (see Table clear). A command that STATUS still shows busy
+       after ``core_rst_n`` rises is carried out after the clear, and one
+       whose busy fell before, during the reset included, is cleared with
+       the tables. An open MBIST command with ``mbist_mode`` high starts a
+       new run at once. ``pass_out`` and the ``hclk`` side are not affected.
    * - ``ahb_hresetn``
      - 4 ``hclk`` cycles low
-     - Ends any AHB-Lite transfer, clears STATUS and MBIST_FAILn. Leaves
-       STAGEk and COMMAND unchanged. A command that the core side has
-       already copied is carried out whole; the minimum length lets the core
-       side copy an open command, so an open command is carried out whole
-       and never in part. Tables, locators and configuration are not
-       affected.
+     - Ends any AHB-Lite transfer. A STAGEk or COMMAND write that is waiting
+       on busy is ended with nothing written. Clears STATUS and MBIST_FAILn,
+       and leaves STAGEk and COMMAND unchanged. STATUS reads 0, busy
+       included, from the first cycle after the release until the next
+       COMMAND write, and writes do not wait meanwhile. A command that the
+       core side has copied is still carried out, and a command written
+       after the reset waits for it on the core side. An open command that
+       the core side has not copied yet is copied during the reset while
+       ``core_clk`` is fast enough (see below). An MBIST run in progress
+       goes on to its end, but its result never reaches STATUS or
+       MBIST_FAILn. Tables, locators and configuration are not affected.
 
 An AHB-Lite transfer in the first cycle after ``ahb_hresetn`` rises is taken
 normally. A header offered in the first cycle after ``core_rst_n`` rises is
-taken once the clear has ended.
+taken into the spine's south buffer, and enters the slice once the clear has
+ended.
+
+An AHB-Lite reset holds the request of an open command for its first three
+cycles, and the core side copies the command by the third ``core_clk`` edge
+after the request rises. Four cycles therefore let the core side copy the
+command before a write in the first cycle after the release can change
+staging, as long as the ``core_clk`` period is below twice the ``hclk``
+period (4 ns). With a slower ``core_clk``, as in a PLL bypass, hold
+``ahb_hresetn`` low for ``R`` cycles such that ``R + 2`` ``hclk`` periods
+exceed three ``core_clk`` periods (six cycles for 5 ns). With a ``core_clk``
+period of four ``hclk`` periods (8 ns) or more, the request can end before
+the core side sees it, so a command written just before the reset can be lost
+however long the reset is. These figures assume that the core side is idle
+when the command is written. A command that still waits on the core side for
+one copied before an earlier AHB-Lite reset can be lost, or copied with
+staging written after the release.
 
 Requests that meet
 ------------------
@@ -902,10 +961,13 @@ Requests that meet
        it low, the command is aborted at once.
    * - ``mbist_mode`` falls during a run
      - The run is aborted, then the tables are cleared.
+   * - A table command while ``mbist_mode`` is high and no run has ended
+       since it rose
+     - Carried out at once.
    * - A table command after a run while ``mbist_mode`` is high
      - Waits until ``mbist_mode`` falls and the clear ends.
    * - A header while a slice clears or ``mbist_mode`` is high
-     - Not taken once the spine's buffer holds two beats.
+     - Not taken once the spine's south buffer holds two beats.
    * - ``core_rst_n`` during an MBIST result read
      - The read returns the ``hclk`` copy, which a core reset never changes.
 
