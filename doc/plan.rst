@@ -73,10 +73,15 @@ near the AHB-Lite target at the west end of the spine's middle. While
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has
 an asynchronous reset. ``core_rst_n`` passes a two-flop synchronizer in the
-spine and is distributed through one register for each slice (its ``rst_n``)
-and for the spine's core logic. ``ahb_hresetn`` is released in step with
-``hclk`` and resets the ``hclk`` flops directly. Wide data registers (window,
-pipeline context, queue entries, port buffers, pass-through) have no reset.
+spine and then two registers. The early register resets the spine's middle
+(the command engine, the MBIST controller and the slice feed registers), so
+that no table or MBIST beat reaches a slice in reset. It drives one register
+for each destination, the ``rst_n`` of each slice and the port buffers at
+each end of the spine. These four stages set the port latency of the core
+reset (interface specification, section Resets). ``ahb_hresetn`` is released
+in step with ``hclk`` and resets the ``hclk`` flops directly. Wide data
+registers (window, pipeline context, queue entries, port buffers,
+pass-through) have no reset.
 The exception is the punt, reason and strip bits of the north port buffers,
 which are reset to 0 so that no rewrite sideband is unknown after reset.
 
