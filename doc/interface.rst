@@ -928,7 +928,7 @@ An AHB-Lite reset holds the request of an open command for its first three
 cycles, and the core side copies the command by the third ``core_clk`` edge
 after the request rises. Four cycles therefore let the core side copy the
 command before a write in the first cycle after the release can change
-staging, as long as the ``core_clk`` period is below twice the ``hclk``
+staging, as long as the ``core_clk`` period is at most twice the ``hclk``
 period (4 ns). With a slower ``core_clk``, as in a PLL bypass, hold
 ``ahb_hresetn`` low for ``R`` cycles such that ``R + 2`` ``hclk`` periods
 exceed three ``core_clk`` periods (six cycles for 5 ns). With a ``core_clk``

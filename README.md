@@ -77,7 +77,7 @@ rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Header to rewrite, for three-beat windows at one every three cycles as the parsers send them (behind short windows, see the interface specification, section Flow control and timing) | at most 17 cycles | 15 | sign-off bench, `workload` (t17) | met |
+| Header to rewrite, three-beat windows at one every three cycles as the requirements send them (bound behind short windows: interface specification, section Flow control and timing) | at most 17 cycles | 15 | sign-off bench, `workload` (t17) | met |
 | Packet interval per pipe | 3 cycles | 3.0 | sign-off bench, `workload` (t17) | met |
 | MBIST run | under 50,000 cycles | 5,162 | sign-off bench, `mbist` (t17) | met |
 | Slice setup, SS, all modes | 0 ps; no worse than +9.4 ps (3372ccf) | +12.1 ps | sign-off slack, slice (t17) | met |
