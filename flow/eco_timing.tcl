@@ -72,10 +72,64 @@ proc pin_inst {pin} {
   return [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
 }
 
+# Buffers of a path that drive only the next buffer of the path, in order
+proc chain_buffers {path} {
+  set chain {}
+  set last ""
+  foreach point [get_property $path points] {
+    set inst [pin_inst [get_full_name [get_property $point pin]]]
+    if {$inst eq "NULL" || $inst eq $last} {
+      continue
+    }
+    set last $inst
+    lappend chain $inst
+  }
+  set runs {}
+  set run {}
+  foreach inst $chain {
+    if {[single_load_buffer $inst]} {
+      lappend run $inst
+    } else {
+      if {[llength $run] > 0} {
+        lappend runs $run
+      }
+      set run {}
+    }
+  }
+  if {[llength $run] > 0} {
+    lappend runs $run
+  }
+  return $runs
+}
+
+# 1 for a buffer that may go, whose input net feeds it alone
+proc single_load_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return 0
+      }
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      return [expr {$loads == 1}]
+    }
+  }
+  return 0
+}
+
 report_scenes "eco: before"
 set swapped 0
 set holds 0
 set shields 0
+set unchained 0
 # Setup misses, with the wider margin of the data output ports
 proc setup_misses {} {
   global setup_margin route checks
@@ -109,7 +163,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Setup: every cell on the worst path to a faster flavour. Where none can
   # move, a buffer takes the other loads off the most loaded net of the path.
   set shield_pins {}
+  set chain_removals {}
+  set chain_sizes {}
   array unset seen
+  array unset seen_chain
   dict for {end entry} $setup_ends {
     set path [lindex $entry 1]
     set moved 0
@@ -122,16 +179,69 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     incr swapped $moved
     if {$moved == 0} {
-      lappend shield_pins $end
       puts [format "eco: setup %.1f ps at %s, no cell on its path to swap" [lindex $entry 0] $end]
       report_checks -path_delay max -to [get_pins $end] -fields {cap slew} -digits 1
+
+      # A chain of repair buffers, each driving the next over a short wire,
+      # costs a buffer's delay every few microns: take out every second one
+      # and size the rest up. Elsewhere, shield the path's most loaded net.
+      set removed 0
+      foreach run [chain_buffers $path] {
+        if {[llength $run] < 3} {
+          continue
+        }
+        for {set i 0} {$i < [llength $run]} {incr i} {
+          set inst [lindex $run $i]
+          if {[info exists seen_chain([$inst getName])]} {
+            continue
+          }
+          set seen_chain([$inst getName]) 1
+          if {$i % 2 == 1} {
+            lappend chain_removals $inst
+            incr removed
+          } else {
+            lappend chain_sizes $inst
+          }
+        }
+      }
+      if {$removed > 0} {
+        puts "eco: setup at $end: $removed chain buffers to take out"
+      } else {
+        lappend shield_pins $end
+      }
     }
   }
 
   # Hold: a buffer ahead of each endpoint that misses, beside it
-  set edits [expr {[dict size $hold_ends] > 0 || [llength $shield_pins] > 0}]
+  set edits [expr {[dict size $hold_ends] > 0 || [llength $shield_pins] > 0 || [llength $chain_removals] > 0}]
   if {$edits} {
     trial_begin
+  }
+
+  # Chains: the buffers to go, then the ones kept one size up
+  if {[llength $chain_removals] > 0} {
+    set names {}
+    foreach inst $chain_removals {
+      lappend names [$inst getName]
+    }
+    set cells [get_cells $names]
+    if {[llength $cells] != [llength $names]} {
+      error "eco: [llength $names] chain buffers named, [llength $cells] found"
+    }
+    remove_buffers $cells
+    foreach name $names {
+      if {[$block findInst $name] ne "NULL"} {
+        error "eco: chain buffer $name stayed"
+      }
+    }
+    incr unchained [llength $names]
+    foreach inst $chain_sizes {
+      set master [[$inst getMaster] getName]
+      if {[regsub {^BUFx(2|3)_} $master BUFx4_ target]} {
+        $inst swapMaster [[ord::get_db] findMaster $target]
+      }
+    }
+    puts "eco: [llength $names] chain buffers taken out, [llength $chain_sizes] kept"
   }
   dict for {end entry} $hold_ends {
     set load [pin_inst $end]
@@ -213,14 +323,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     trial_keep
     signoff_wires
   }
-  puts "eco: round $round, $swapped cells swapped, $holds hold buffers, $shields shield buffers so far"
+  puts "eco: round $round, $swapped cells swapped, $holds hold buffers, $shields shield buffers, $unchained chain buffers out so far"
 }
 
 # Fail while any endpoint stays under a margin, so that no layout slips by
 set setup_ends [setup_misses]
 set hold_ends [under_margin min $hold_margin]
 report_scenes "eco: after"
-puts "eco: $swapped cells swapped, $holds hold buffers, $shields shield buffers"
+puts "eco: $swapped cells swapped, $holds hold buffers, $shields shield buffers, $unchained chain buffers out"
 if {[dict size $setup_ends] > 0 || [dict size $hold_ends] > 0} {
   foreach {kind ends} [list setup $setup_ends hold $hold_ends] {
     foreach end [lrange [dict keys $ends] 0 19] {
