@@ -201,8 +201,22 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
        specification's minimum length, and the core reset starts at a
        random phase. A pipe that still offers a beat 128 cycles after a core
        reset ends must have taken exactly two beats by then, and the run
-       fails if no pipe was checked.
-     - section Resets, R1, R2, R3, M1, M3
+       fails if no pipe was checked. Last, a SID way 1 entry is written and
+       ``ahb_hresetn`` is first sampled low at one of the eight edges after
+       the edge that ends the COMMAND data phase, 16 times for each of these
+       edges. From the first cycle after the release, eight back-to-back
+       reads must show STATUS 0, and the STAGE0, STAGE1 and COMMAND writes
+       of a SID way 0 entry must complete without a wait state. STAGE0
+       comes after the first read in half of the repetitions and after the
+       last in the others. Windows through both entries on every pipe then
+       show that both commands were carried out whole.
+     - section Resets, section AHB-Lite registers, R1, R2, R3, M1, M3
+
+In the resets after a COMMAND write, the bench chooses the start of each
+repetition so that the COMMAND data phase ends at the ``core_clk`` phase
+farthest from those already met, and prints the number of phases met for each
+edge. The run fails if an edge met fewer than 16. The simulator applies the
+core clock as 0.740 ns, so ``hclk`` edges can fall on 37 phases 20 ps apart.
 
 Forwarded and punted results
 ----------------------------

@@ -777,6 +777,15 @@ module ermenek_gw_tb;
   longint ahb_reset_release_cycle;
   longint last_command_hclk;
 
+  // Reset after a chosen transfer, and the phase of its end
+  int ahb_reset_after;
+  int ahb_reset_delay;
+  int ahb_reset_countdown;
+  int ahb_reset_after_phase;
+  longint ahb_reset_start_cycle;
+  realtime core_rise_time;
+  realtime core_rise_period;
+
   assign ahb_hready = bus_owner_target ? ahb_hreadyout : bus_other_ready;
 
   initial begin
@@ -797,7 +806,30 @@ module ermenek_gw_tb;
     ahb_hwdata = '0;
     hclk_cycle = 0;
     last_command_hclk = -100;
+    ahb_reset_after = -1;
+    ahb_reset_delay = 0;
+    ahb_reset_countdown = 0;
+    core_rise_time = 0.0;
+    core_rise_period = 1.0;
   end
+
+  // Track core_clk rises for the phase of hclk edges
+  always @(posedge core_clk) begin
+    core_rise_period = $realtime - core_rise_time;
+    core_rise_time = $realtime;
+  end
+
+  // Time from the last core_clk rise to a time at or after it, in ps
+  function automatic int core_phase_ps(realtime at);
+    realtime offset;
+    offset = at - core_rise_time;
+
+    // A core_clk rise at this same time may not have been counted yet, so a whole period counts as 0
+    while (offset > core_rise_period - 0.0005) begin
+      offset -= core_rise_period;
+    end
+    return int'(offset * 1000.0);
+  endfunction
 
   function automatic int ahb_push(logic [1:0] trans, bit select, bit write, logic [5:0] address, logic [2:0] size,
                                   logic [31:0] data, int other_waits);
@@ -858,6 +890,16 @@ module ermenek_gw_tb;
     bus_other_ready <= 1'b1;
     ahb_hsel <= 1'b0;
     ahb_htrans <= HTRANS_IDLE;
+  endfunction
+
+  // Drive ahb_hresetn low after this edge until the given number of edges have sampled it
+  function automatic void begin_ahb_reset(int cycles);
+    ahb_hresetn <= 1'b0;
+    ahb_in_reset = 1'b1;
+    ahb_reset_left = cycles;
+    ahb_reset_start_cycle = hclk_cycle;
+    status_trusted = 1'b0;
+    abort_transfers();
   endfunction
 
   // A transfer has ended on the bus
@@ -944,6 +986,15 @@ module ermenek_gw_tb;
 
   always @(posedge hclk) begin
     hclk_cycle++;
+
+    // Count down to a reset that follows a chosen transfer
+    if (ahb_reset_countdown > 0) begin
+      ahb_reset_countdown--;
+      if (ahb_reset_countdown == 0) begin
+        ahb_reset_request = AHB_RESET_CYCLES;
+      end
+    end
+
     if (ahb_reset_left > 0) begin
       ahb_reset_left--;
       if (ahb_reset_left == 0) begin
@@ -953,17 +1004,25 @@ module ermenek_gw_tb;
         drive_address();
       end
     end else if (ahb_reset_request > 0) begin
-      ahb_hresetn <= 1'b0;
-      ahb_in_reset = 1'b1;
-      ahb_reset_left = ahb_reset_request;
+      begin_ahb_reset(ahb_reset_request);
       ahb_reset_request = 0;
-      status_trusted = 1'b0;
-      abort_transfers();
     end else if ($isunknown(ahb_hready)) begin
       fail($sformatf("ahb_hreadyout is unknown, hresp %b", ahb_hresp));
+    end else if (ahb_hready && data_active && data_id == ahb_reset_after && ahb_reset_delay == 0) begin
+      // End the chosen transfer and reset from this edge, so that the next edge samples it low
+      complete_transfer();
+      data_active = 1'b0;
+      ahb_reset_after = -1;
+      ahb_reset_after_phase = core_phase_ps($realtime);
+      begin_ahb_reset(AHB_RESET_CYCLES);
     end else if (ahb_hready) begin
       if (data_active) begin
         complete_transfer();
+        if (data_id == ahb_reset_after) begin
+          ahb_reset_after = -1;
+          ahb_reset_after_phase = core_phase_ps($realtime);
+          ahb_reset_countdown = ahb_reset_delay;
+        end
       end
       data_active = address_active;
       data_id = address_id;
@@ -2810,6 +2869,154 @@ module ermenek_gw_tb;
     core_cycles = int'(core_cycle - start);
   endtask
 
+  // AHB-Lite resets soon after a table command
+  localparam int RESET_START_EDGES = 8;
+  localparam int RESET_PHASES = 16;
+  localparam int RESET_STATUS_READS = 8;
+
+  // Two forwarded windows on every pipe through one SID entry
+  function automatic void probe_sid(sid_plan_t sid);
+    window_t window;
+    result_t model;
+    bit inner_ipv6;
+    inner_ipv6 = (sid.behaviour == BEHAVIOUR_DT6);
+    for (int k = 0; k < 2; k++) begin
+      window = build_window(plan.make_packet(main_rng, plan.make_sid(main_rng, sid), inner_ipv6,
+                                             plan.pick_destination(main_rng, sid.vrf, inner_ipv6)),
+                            main_rng.bits1536());
+      for (int p = 0; p < 4; p++) begin
+        model = shadow.lookup_now(p, window, 1'b1);
+        if (model.punt) begin
+          fail($sformatf("probe of SID function %h: the model punts the window of pipe %0d with reason %0d",
+                         sid.function_bits, p, model.reason));
+        end
+        directed_window[p].push_back(window);
+        directed_beats[p].push_back(3);
+      end
+    end
+  endfunction
+
+  // Reset so that ahb_hresetn is first sampled low at edge start_edge after the edge that ends a COMMAND
+  // data phase, at RESET_PHASES core_clk phases spread over the period
+  task automatic reset_after_command(int start_edge);
+    bit phase_seen [int];
+    sid_plan_t first;
+    sid_plan_t second;
+    entry_t entry;
+    int command;
+    int period_ps;
+    int predicted;
+    int distance;
+    int offset;
+    int best_delay;
+    int best_distance;
+    int reads [$];
+    int writes [$];
+    string busy_text;
+    string wait_text;
+    bit wrong;
+    int wrong_count;
+
+    drain(2000);
+    wrong_count = 0;
+    for (int repetition = 0; repetition < RESET_PHASES; repetition++) begin
+      first = '{4'd0, free_function(4'd0), BEHAVIOUR_DT4, plan.vrfs[0]};
+      second = '{4'd0, free_function(4'd0), BEHAVIOUR_DT6, plan.vrfs[0]};
+      wait_not_busy(5000);
+
+      // Choose the start edge that puts the end of the COMMAND data phase farthest from the phases met
+      @(negedge hclk);
+      period_ps = int'(core_rise_period * 1000.0);
+      best_delay = 0;
+      best_distance = -1;
+      for (int k = 0; k < 40; k++) begin
+        predicted = core_phase_ps($realtime + (4.5 + k) * hclk_period);
+        distance = period_ps;
+        foreach (phase_seen[seen]) begin
+          offset = (predicted - seen + period_ps) % period_ps;
+          offset = (offset < period_ps - offset) ? offset : period_ps - offset;
+          distance = (offset < distance) ? offset : distance;
+        end
+        if (distance > best_distance) begin
+          best_distance = distance;
+          best_delay = k;
+        end
+      end
+      repeat (best_delay) @(negedge hclk);
+
+      // Write the first command and reset after it
+      command = push_table_write(TARGET_SID1, int'(sid_index(first.locator, first.function_bits)),
+                                 sid_entry(1'b1, first.behaviour, first.locator, first.function_bits, first.vrf),
+                                 4'hF);
+      ahb_reset_delay = start_edge - 1;
+      ahb_reset_after = command;
+      ahb_wait(command);
+      while (!ahb_in_reset) begin
+        @(negedge hclk);
+      end
+      if (ahb_aborted[command] || ahb_reset_start_cycle != ahb_data_start_hclk[command] + start_edge) begin
+        fail($sformatf("the AHB-Lite reset was not first sampled at edge %0d after the COMMAND write", start_edge));
+      end
+      phase_seen[ahb_reset_after_phase] = 1'b1;
+
+      // Read STATUS from the first cycle after the release and write the second command. STAGE0 comes
+      // after the first read in odd repetitions, so that a wait in the first cycles also shows.
+      entry = sid_entry(1'b1, second.behaviour, second.locator, second.function_bits, second.vrf);
+      reads.delete();
+      writes.delete();
+      for (int k = 0; k < RESET_STATUS_READS; k++) begin
+        reads.push_back(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b0, ADDRESS_STATUS, 3'd2, 32'h0, 0));
+        if (k == (repetition % 2 == 1 ? 0 : RESET_STATUS_READS - 1)) begin
+          writes.push_back(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b1, 6'h00, 3'd2, entry[31:0], 0));
+        end
+      end
+      writes.push_back(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b1, 6'h04, 3'd2, entry[63:32], 0));
+      writes.push_back(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b1, ADDRESS_COMMAND, 3'd2,
+                                {16'h0, 4'hF, 4'(TARGET_SID0), sid_index(second.locator, second.function_bits)}, 0));
+      ahb_wait(writes[2]);
+
+      // Check that STATUS reads 0 and no write waits until the next COMMAND write
+      wrong = ahb_data_start_hclk[reads[0]] != ahb_reset_release_cycle + 1;
+      busy_text = "";
+      foreach (reads[k]) begin
+        busy_text = {busy_text, $sformatf(" %0d", ahb_rdata[reads[k]][STATUS_BUSY])};
+        wrong |= ahb_aborted[reads[k]] || ahb_rdata[reads[k]] !== 32'h0;
+      end
+      wait_text = "";
+      foreach (writes[k]) begin
+        wait_text = {wait_text, $sformatf(" %0d", ahb_waits[writes[k]])};
+        wrong |= ahb_aborted[writes[k]] || ahb_waits[writes[k]] != 0;
+      end
+      if (wrong) begin
+        wrong_count++;
+        $display("BENCH reset from edge %0d after COMMAND at core_clk phase %0d ps, STAGE0 after read %0d: STATUS busy%s, write waits%s",
+                 start_edge, ahb_reset_after_phase, repetition % 2 == 1 ? 1 : RESET_STATUS_READS, busy_text,
+                 wait_text);
+      end
+
+      // Send traffic through both entries, which must both be whole
+      settle_commands();
+      wait_not_busy(5000);
+      probe_sid(first);
+      probe_sid(second);
+      drain(2000);
+
+      // Free both indices for later repetitions, which overwrite these entries
+      plan.sid_used[0][sid_index(first.locator, first.function_bits)] = 1'b0;
+      plan.sid_used[0][sid_index(second.locator, second.function_bits)] = 1'b0;
+    end
+    $display("BENCH reset from edge %0d after COMMAND: %0d repetitions at %0d core_clk phases, %0d with busy or a wait",
+             start_edge, RESET_PHASES, phase_seen.size(), wrong_count);
+    if (wrong_count > 0) begin
+      fail($sformatf("after an AHB-Lite reset from edge %0d after COMMAND, STATUS was not 0 or a write waited in %0d of %0d repetitions",
+                     start_edge, wrong_count, RESET_PHASES));
+    end
+    if (phase_seen.size() < RESET_PHASES) begin
+      fail($sformatf("resets from edge %0d after COMMAND met only %0d core_clk phases", start_edge,
+                     phase_seen.size()));
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     logic [31:0] status;
@@ -2991,6 +3198,13 @@ module ermenek_gw_tb;
       traffic(1'b1);
       wait_results(40);
       drain(2000);
+    end
+
+    // Reset the AHB-Lite side from each of the first edges after a COMMAND write, on the whole plan
+    $display("BENCH AHB-Lite resets from edges 1 to %0d after a COMMAND write", RESET_START_EDGES);
+    reload_except(-1, -1);
+    for (int start_edge = 1; start_edge <= RESET_START_EDGES; start_edge++) begin
+      reset_after_command(start_edge);
     end
 
     // Fail a run in which no clear saw a beat offered
