@@ -35,6 +35,7 @@ module gw_ahb_target #(
   logic                   ack_sync;
   logic                   ack_armed;
   logic [2:0]             reset_age;
+  logic                   handshake_stale;
   logic                   write_pending;
   logic [3:0]             write_word;
   logic                   error_first;
@@ -52,6 +53,7 @@ module gw_ahb_target #(
   logic                   mbist_write;
   logic                   handshake_done;
   logic                   req_next;
+  logic                   stale_next;
   logic                   busy_next;
   logic [255:0]           stage_next;
   logic [16:0]            command_next;
@@ -99,7 +101,11 @@ module gw_ahb_target #(
     end
   end
 
-  assign busy_next = req_next | ack_sync;
+  // Keep a request or acknowledge left over from before an AHB reset out of
+  // busy until the next COMMAND write, so that STATUS reads 0 and writes do
+  // not wait after the release. The core side still ends the copied command.
+  assign stale_next = ~hresetn | (handshake_stale & ~command_write);
+  assign busy_next = (req_next | ack_sync) & ~stale_next;
 
   // Count the cycles of an AHB reset
   always_ff @(posedge clk) begin
@@ -113,6 +119,7 @@ module gw_ahb_target #(
   // Run the request side of the handshake
   always_ff @(posedge clk) begin
     req <= req_next;
+    handshake_stale <= stale_next;
     ack_armed <= req & req_next & (ack_armed | ~ack_sync);
   end
 
