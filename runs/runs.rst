@@ -574,3 +574,25 @@ the SRAMs' typical-only views are estimates.
      - 0
      - not counted
      - 23_delay_cells
+   * - t19
+     - cd96454
+     - slice
+     - from an empty build folder at 8 threads, the flow of t17; whole sign-off passed (setup +12.1 ps, hold +2.6 ps), every figure equal to t17's; 2,989 hold buffers
+     - -10.0
+     - not read
+     - +8.0
+     - not read
+     - 0
+     - 46,053
+     - 24_ahb_reset_busy
+   * - t19
+     - cd96454
+     - top
+     - from synthesis after the AHB-Lite target's busy mend, around t19's slice; hold buffers recovered (4,596 of 10,070 taken out); timing ECO with 278 swaps, 67 hold buffers and 15 chain buffers taken out; 5,541 hold buffers; whole sign-off passed (setup +9.3 ps, hold +11.9 ps)
+     - +10.1
+     - not read
+     - +12.0
+     - not read
+     - 0
+     - 62,646
+     - 24_ahb_reset_busy
