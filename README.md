@@ -12,21 +12,19 @@ writes and MBIST results, and the MBIST controller.
 
 ![Routed top level: four slices beside the spine](doc/images/ermenek_gw_routed.png)
 
-**Release 1.1 is not made yet.** Its layouts are to be those of run t18:
-the slice of t17 and the top of t18, built at commit 3c6be6d from the
-build folder of run t16 (which started empty at 47c0287), each stage redone
-where its inputs had changed; the commits after 3c6be6d change records,
-counting targets, documents and the scan simulation's chain trace only. The
-slice passed the whole sign-off (`make signoff SIGNOFF_ARGS=--record` on
-t17, 28 checks). The top of t17 failed it on one check, slack, by 1.4 ps of
-setup on one path, and t18's top mends that path; t18's top has been
-through sign-off's slack check alone (it passed, setup +11.7 ps and hold
-+12.0 ps), flat timing, equivalence, the own checks but the IR sum, and
-both simulations (run record "Hold buffers
-with the kit's delay cells, and the slice's hold ECO"). runs/signoff.csv
-still holds the figures of 3372ccf. The release run, `make release` once
-from a clean checkout with an empty build folder and an empty home folder,
-has not been made, and the hand-off views of t18 have not been built.
+**Release 1.1 is not made yet.** The layouts of main are those of run t19,
+built from an empty build folder at commit cd96454: the top laid out again
+from synthesis after the AHB-Lite target's STATUS busy mend (interface
+specification, section Resets), and the slice, whose RTL and figures are
+those of t17. Both levels passed the whole sign-off
+(`make signoff SIGNOFF_ARGS=--record` run by its steps, run record "STATUS
+busy after an AHB-Lite reset, and the top rebuilt around it"), and
+runs/signoff.csv holds their figures. The testbench gained its AHB-Lite
+reset test after those runs started, so sign-off's function checks (lock,
+design, bench, mutants, coverage, gatesim) were run again at both levels
+with it and passed. The release run, `make release` once from a clean
+checkout with an empty build folder and an empty home folder, has not been
+made, and the hand-off views of t19 have not been built.
 
 **Release 1.0 is commit 858a7d0.** From a clean checkout of it, with an
 empty build folder and an empty home folder, `make release` rebuilt both
@@ -56,7 +54,9 @@ What the flow does since release 1.0, each by default:
   need (`flow/hold_recover.tcl`), and mend the endpoints under the routing
   margins from their own timing (`flow/eco_timing.tcl`; hold alone at the
   slice) in place of a listed ECO (run record "Hold buffer recovery on the
-  routed levels, and a timing ECO by query").
+  routed levels, and a timing ECO by query"). On a setup path with no cell
+  left to swap, the ECO takes out every second buffer of a chain of repair
+  buffers and sizes the rest up (since 75037bd).
 - The top's hold repairs before routing may use the kit's delay cells
   HB2xp67 to HB4xp67 (run record "Hold buffers with the kit's delay cells,
   and the slice's hold ECO").
@@ -69,32 +69,35 @@ Tools and their versions are in tools/README.rst.
 
 ## Targets and results
 
-Figures come from run t18 (its slice is t17's, byte for byte): the slice's
-from the whole sign-off of t17, the top's from the runs named in the row,
-all in run record "Hold buffers with the kit's delay cells, and the slice's
-hold ECO". Release 1.0's are in run record "Release 1.0". Every figure that
-rests on the SRAMs' typical-only views is an estimate.
+Figures come from run t19 (commit cd96454, both levels built from an empty
+build folder): the whole sign-off of each level, with sign-off's function
+checks run again with the current testbench, the own checks, `make
+correlate` and `make hold-classes` on t19, all in run record "STATUS busy
+after an AHB-Lite reset, and the top rebuilt around it". Release 1.0's are
+in run record "Release 1.0". Every figure that rests on the SRAMs'
+typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Header to rewrite, three-beat windows at one every three cycles as the requirements send them (bound behind short windows: interface specification, section Flow control and timing) | at most 17 cycles | 15 | sign-off bench, `workload` (t17) | met |
-| Packet interval per pipe | 3 cycles | 3.0 | sign-off bench, `workload` (t17) | met |
-| MBIST run | under 50,000 cycles | 5,162 | sign-off bench, `mbist` (t17) | met |
-| Slice setup, SS, all modes | 0 ps; no worse than +9.4 ps (3372ccf) | +12.1 ps | sign-off slack, slice (t17) | met |
-| Slice hold, SS and FF, all modes | 0 ps; no worse than +2.0 ps | +2.6 ps | sign-off slack, slice (t17) | met |
-| Top setup and hold, SS and FF, all modes | 0 ps; no worse than +4.9 ps and +2.3 ps | setup +11.7 ps, hold +12.0 ps | sign-off slack alone, top (t18); t17 failed setup by 1.4 ps | met in sign-off's slack check; the whole sign-off of t18 is still to run |
-| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps; no worse than +6.4 ps and +2.3 ps | setup +11.2 ps, hold +2.6 ps at worst | own checks, flat timing (t18) | met |
-| Slice utilization | 63% | 63.9% after routing | own checks (t18) | met within the check's 62 to 69% |
-| SLVT share | at most 28% of cells | slice 10.0%, top 15.3% | own checks (t18) | met |
-| Static IR drop, top alone, per rail | 2% | passed on t17; the figures went unrecorded, since that run was stopped before its end | sign-off ir, top (t17) | passed on t17, to be measured on t18 |
-| Static IR drop, slice + top, per rail | 3% | not run on t17 or t18 (it reads the sign-off runs' figures) | own checks | open |
-| Scan chains | at most 1,500 flops | slice 838, spine 1,149 | own checks, scan-sim (t18) | met |
-| Chip cells as placed | about 310,000 | 250,046 standard cells (top 65,834, each slice 46,053) and 48 SRAMs (G = 8) | own checks' cell counts (t18) | below; G kept at 8 (record "Choice of G from the first placements") |
-| Power, typical corner, workload | none; before and after | slice 85.07 mW, leakage 1.66 mW (t17); the top's power check passed on t17, its figures unrecorded | sign-off power (t17; 3372ccf: top 368.7 mW, leakage 0.20 mW; slice 85.08 mW, leakage 1.65 mW) | estimate (SRAM views) |
-| Hold buffers at the top | at most 9,000, from 17,805 | 8,505 (t17: 7,931; t16: 10,195) | `make hold-classes` | met |
-| Hold buffers in the slice | fewer than 5,144 | 2,989 | `make hold-classes` | met |
-| Flow timing against sign-off's | 95% of the 100 worst endpoints of each mode and corner within 5 ps | slice 87.8% (t17); top 99.6% (t18) | `make correlate` | met at the top; not at the slice, where every miss is an output port's setup, explained in the run record |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS (t17); top FAIL on t17 (slack), slack alone PASS on t18 | `make signoff SIGNOFF_ARGS=--record` on t17; release 1.0 passed with `--release` at 858a7d0 | open for t18's top |
+| Header to rewrite, three-beat windows at one every three cycles as the requirements send them (bound behind short windows: interface specification, section Flow control and timing) | at most 17 cycles | 15 | sign-off bench, `workload` (t19) | met |
+| Packet interval per pipe | 3 cycles | 3.0 | sign-off bench, `workload` (t19) | met |
+| MBIST run | under 50,000 cycles | 5,162 | sign-off bench, `mbist` (t19) | met |
+| STATUS after an AHB-Lite reset | 0 until the next COMMAND write, no write waiting | 0 in every read, no wait, in 128 resets after a COMMAND | sign-off bench, `resets` (t19 RTL) | met |
+| Slice setup, SS, all modes | 0 ps; no worse than +9.4 ps (3372ccf) | +12.1 ps | sign-off slack, slice (t19) | met |
+| Slice hold, SS and FF, all modes | 0 ps; no worse than +2.0 ps | +2.6 ps | sign-off slack, slice (t19) | met |
+| Top setup and hold, SS and FF, all modes | 0 ps; no worse than +4.9 ps and +2.3 ps | setup +9.3 ps, hold +11.9 ps | sign-off slack, top (t19) | met |
+| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps; no worse than +6.4 ps and +2.3 ps | setup +5.6 ps, hold +2.6 ps at worst | own checks, flat timing (t19) | passes; setup 0.8 ps short of +6.4 ps, on a header input path whose input delay counts from a register that flat timing picks differently (run record) |
+| Slice utilization | 63% | 63.9% after routing | own checks (t19) | met within the check's 62 to 69% |
+| SLVT share | at most 28% of cells | slice 10.0%, top 15.5% | own checks (t19) | met |
+| Static IR drop, top alone, per rail | 2% | VDD 1.93%, VSS 1.57% | sign-off ir, top (t19) | met |
+| Static IR drop, slice + top, per rail | 3% | VDD 2.88%, VSS 2.48% | own checks (t19) | met |
+| Scan chains | at most 1,500 flops | slice 838, spine 1,149 | own checks, scan-sim (t19) | met |
+| Chip cells as placed | about 310,000 | 246,858 standard cells (top 62,646, each slice 46,053) and 48 SRAMs (G = 8) | own checks' cell counts (t19) | below; G kept at 8 (record "Choice of G from the first placements") |
+| Power, typical corner, workload | none; before and after | top 366.7 mW, leakage 0.19 mW; slice 85.07 mW, leakage 1.66 mW | sign-off power (t19; 3372ccf: top 368.7 mW, leakage 0.20 mW; slice 85.08 mW, leakage 1.65 mW) | estimate (SRAM views) |
+| Hold buffers at the top | at most 9,000, from 17,805 | 5,541 (10,070 before the recovery) | `make hold-classes` (t19) | met |
+| Hold buffers in the slice | fewer than 5,144 | 2,989 | `make hold-classes` (t19) | met |
+| Flow timing against sign-off's | 95% of the 100 worst endpoints of each mode and corner within 5 ps | slice 87.8%, top 99.7% | `make correlate` (t19) | met at the top; not at the slice, where every miss is an output port's setup (run record "Hold buffers with the kit's delay cells, and the slice's hold ECO") |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks), top PASS (30 checks); function checks passed again with the current testbench | `make signoff SIGNOFF_ARGS=--record`, run by its steps (t19); release 1.0 passed with `--release` at 858a7d0 | met at both levels |
 
 ## What is closed and what is open
 
@@ -138,28 +141,34 @@ Closed:
   budget for each pin from the spine's share on the routed top, and the top
   built around it passes the whole sign-off and flat timing at 3372ccf
   (run record "Whole sign-off with the slice budgets from the routed top").
-- Hold buffers: 8,505 at the top (from 17,805 at 3372ccf) and 2,989 in
+- Hold buffers: 5,541 at the top (from 17,805 at 3372ccf) and 2,989 in
   the slice (from 5,144), counted by class before and after the recovery
   (`make hold-classes`); the top's input port paths' hold against what
-  their buffers give (`make input-hold`). Both levels' flat timing passes
-  with setup +11.2 ps and hold +2.6 ps, and the top's sign-off slack is
-  +11.7 ps and +12.0 ps, against +4.9 and +2.3 at 3372ccf.
+  their buffers give (`make input-hold`). The top's sign-off slack is
+  +9.3 ps and +11.9 ps, against +4.9 and +2.3 at 3372ccf.
+- STATUS after an AHB-Lite reset: busy reads 0 from the first cycle after
+  the release until the next COMMAND write, and no write waits meanwhile,
+  tested by the bench's `resets` run (interface specification, section
+  Resets; run record "STATUS busy after an AHB-Lite reset, and the top
+  rebuilt around it").
 - The top's placement slack: -22.8 ps against CI's -37 ps bar, so
   signoff/pending is empty (causes in run record "Placement slack at the
   top, at its cause").
 
 Open:
 
-- Release 1.1: the whole sign-off of t18's top, runs/signoff.csv from a
-  whole sign-off of the release layouts, and `make release` from a clean
-  checkout. t18's top passed sign-off's slack check alone; t17's top,
-  which differs by the timing ECO's 46 swaps and 574 buffers, failed its
-  whole sign-off only on slack and was stopped with 9 checks unreported
-  (routing, clocks, exceptions, constrained, sdc, levels, goals, faults,
-  record).
-- The top's power, leakage and IR drop after the hold buffer work have no
-  recorded figures; the slice's are 85.07 mW and 1.66 mW (3372ccf: 85.08
-  and 1.65). The own checks' IR sum did not run on t17 or t18.
+- Release 1.1: `make release` from a clean checkout, with the hand-off
+  views of t19. The whole sign-off of t19 ran in the working build folder,
+  by the steps of `make signoff`, and its function checks were run again
+  after the testbench gained its AHB-Lite reset test.
+- Flat timing's setup reads +5.6 ps, 0.8 ps short of the +6.4 ps of
+  3372ccf, on the header input path `hdr1_data[350]` to
+  `u_south1.out_payload[350]`. Sign-off reads that path at +9.3 ps: flat
+  timing counts its input delay from another register's clock arrival.
+- An AHB-Lite reset right behind a command that waits on the core side for
+  one copied before an earlier AHB-Lite reset can lose that command
+  (interface specification, section Resets). The design is unchanged
+  there.
 - The stages between routing and fill time on the layout tool's
   extraction, which differs from sign-off's on long spine wires and on a
   slice clock branch; the slice's hold ECO and the top's timing ECO on
