@@ -40,8 +40,8 @@ the edge that ends a table COMMAND's data phase, 16 times for each edge at
 after the release it reads STATUS eight times back to back, writes STAGE0,
 STAGE1 and COMMAND of a second entry, and requires STATUS 0 and no wait
 state; traffic through both entries on every pipe then shows both commands
-carried out whole. On the RTL before the mend (commit ac5904c with the
-target of e853fe2), sign-off's bench check failed that run with 6 errors,
+carried out whole. On the RTL before the mend (commit ac5904c),
+sign-off's bench check failed that run with 6 errors,
 and the other 11 runs passed::
 
     BENCH reset from edge 1 after COMMAND: 16 repetitions at 16 core_clk phases, 0 with busy or a wait
@@ -123,7 +123,10 @@ steps of ``make signoff`` in the working build folder. Those runs began
 before the bench gained its reset test, so their function checks ran the
 bench of e853fe2. Sign-off's function checks (lock, design, bench, mutants,
 coverage, gatesim) were then run again at both levels with the bench of
-253ef6e and the mended RTL, each with its own ``--out``, and passed::
+253ef6e and the mended RTL, each with its own ``--out``, and passed. The
+whole runs took 2,243 s (slice) and 12,630 s (top), the function runs 801 s
+and 1,443 s. The verdict lines of the whole runs, and the function runs'
+results as their reports give them::
 
     SIGNOFF PASS gw_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ermenek_gw: 30 passed; not applicable: frozen, antenna, faults, record
