@@ -538,7 +538,10 @@ The RTL is frozen at commit ef01f40, after the first routed runs of both
 levels: the slice met timing once its outline was sized for routing, and
 the top's misses lay in its tree and constraints, not in its logic. From
 here on an RTL change needs a reason from a report, a review or a failing
-test, given in its commit and in a record under runs/.
+test, given in its commit and in a record under runs/. One such change has
+been made since: commit cd96454 keeps an acknowledge left over from an
+AHB-Lite reset out of STATUS busy (run record "STATUS busy after an
+AHB-Lite reset, and the top rebuilt around it").
 
 .. list-table::
    :header-rows: 1

@@ -32,9 +32,10 @@ levels from synthesis to GDS and ended in SIGNOFF PASS under sign-off's
 release bars at both levels (slice 29 checks, top 31 checks), passed the
 project's 14 own checks and the scan shift and reset simulations, and built
 and read back every hand-off view (run record "Release 1.0"). The release
-layouts are those of runs r15 (slice) and t6 (top), byte for byte. The RTL
-is frozen at commit ef01f40 (implementation plan, section RTL freeze).
-Later commits build other layouts: to rebuild release 1.0, check out
+layouts are those of runs r15 (slice) and t6 (top), byte for byte. Its
+RTL is that of ef01f40, where the RTL was frozen; main's RTL differs by the
+spine's STATUS busy mend at cd96454 (implementation plan, section RTL
+freeze). Later commits build other layouts: to rebuild release 1.0, check out
 858a7d0 and run `make release` there with an empty build folder.
 
 What the flow does since release 1.0, each by default:
