@@ -196,6 +196,10 @@ the two placements differ throughout, and the reason for the larger share
 was not traced. Equivalence of both routed netlists to the RTL, both
 simulations (60 chains at the top) and the own checks on t19: 14 of 14 pass.
 
+A CI rehearsal on a clean clone of b51fda7 (the later commits change
+records and documents only), with an empty build folder and an empty home
+folder and nothing else running, passed all 20 steps in 2,308 s.
+
 What failed or went unchecked
 -----------------------------
 

@@ -178,9 +178,10 @@ Open:
   endpoints, short of 95%: every miss is an output port's setup (run
   records "Flow timing against sign-off's" and "Hold buffers with the
   kit's delay cells, and the slice's hold ECO").
-- CI's last rehearsal, on a clean clone of fe2c955 beside a whole sign-off
-  and a slack check, passed all 20 steps in 3,159 s; alone it has taken
-  about 20 minutes (run record "CI in about half an hour").
+- CI's last rehearsal, on a clean clone of b51fda7 alone on the machine,
+  passed all 20 steps in 2,308 s, over the half hour of run record "CI in
+  about half an hour" (run record "STATUS busy after an AHB-Lite reset,
+  and the top rebuilt around it").
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
 
