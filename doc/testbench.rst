@@ -201,22 +201,44 @@ has a watchdog and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
        specification's minimum length, and the core reset starts at a
        random phase. A pipe that still offers a beat 128 cycles after a core
        reset ends must have taken exactly two beats by then, and the run
-       fails if no pipe was checked. Last, a SID way 1 entry is written and
+       fails if no pipe was checked. Next, a SID way 1 entry is written and
        ``ahb_hresetn`` is first sampled low at one of the eight edges after
        the edge that ends the COMMAND data phase, 16 times for each of these
        edges. From the first cycle after the release, eight back-to-back
-       reads must show STATUS 0, and the STAGE0, STAGE1 and COMMAND writes
-       of a SID way 0 entry must complete without a wait state. STAGE0
-       comes after the first read in half of the repetitions and after the
-       last in the others. Windows through both entries on every pipe then
-       show that both commands were carried out whole.
-     - section Resets, section AHB-Lite registers, R1, R2, R3, M1, M3
+       STATUS reads and the STAGE0, STAGE1 and COMMAND writes of a SID way 0
+       entry follow. STAGE0 comes after the first read in half of the
+       repetitions and after the last in the others. Busy may read 1 only
+       until it first reads 0, the other STATUS bits must read 0, and a
+       write after a read of busy 0 must not wait. Windows through both
+       entries on every pipe then show that both commands were carried out
+       whole. The run prints for each edge how many repetitions read busy 1
+       after the release. Last, a command B is written between two AHB-Lite
+       resets while the core side still carries out a command A from before
+       the first. A is either a SID way 1 entry written right after a core
+       reset, which waits for the clear, or an MBIST command with
+       ``mbist_mode`` high. The first reset is first sampled low 10 to 30
+       ``hclk`` cycles after A's data phase and lasts 4 cycles. B, a SID way
+       0 entry, is written from the first cycle after the release, and its
+       STAGE0 must not complete before A can have ended (256 ``core_clk``
+       cycles after the core reset, 5,120 after the MBIST command). The
+       second reset is first sampled low 1 to 20 cycles after B's data phase
+       and lasts 4 to 6 cycles. STATUS is read throughout, busy must never
+       read 0 and then 1 without a COMMAND write between, and the other
+       STATUS bits must read 0. Once A has ended, and after MBIST once
+       ``mbist_mode`` has fallen and its clear has ended, the tables are
+       loaded again. Windows on every pipe through B's entry, and through
+       A's entry after a core reset, must then be forwarded. After MBIST a
+       window through an entry loaded before the run must be punted. The two
+       kinds of A alternate, six repetitions each, with random offsets,
+       lengths and phases.
+     - section Resets, section AHB-Lite registers, section MBIST, R1, R2, R3, M1, M3
 
-In the resets after a COMMAND write, the bench chooses the start of each
-repetition so that the COMMAND data phase ends at the ``core_clk`` phase
-farthest from those already met, and prints the number of phases met for each
-edge. The run fails if an edge met fewer than 16. The simulator applies the
-core clock as 0.740 ns, so ``hclk`` edges can fall on 37 phases 20 ps apart.
+In the resets from edges 1 to 8 after a COMMAND write, the bench chooses the
+start of each repetition so that the COMMAND data phase ends at the
+``core_clk`` phase farthest from those already met, and prints the number of
+phases met for each edge. The run fails if an edge met fewer than 16. The
+simulator applies the core clock as 0.740 ns, so ``hclk`` edges can fall on 37
+phases 20 ps apart.
 
 Forwarded and punted results
 ----------------------------
@@ -277,10 +299,10 @@ and each ``mbist_fail`` run closes with a table and 1,600 windows.
      - 7,207
      - 67.2%
    * - ``resets``, seed 9
-     - 11,528
-     - 8,930
-     - 2,598
-     - 77.5%
+     - 13,672
+     - 11,050
+     - 2,622
+     - 80.8%
    * - ``mbist_fail``, seed 10
      - 1,624
      - 1,624
@@ -296,6 +318,14 @@ and each ``mbist_fail`` run closes with a table and 1,600 windows.
      - 1,624
      - 0
      - 100%
+
+The ``resets`` row comes from the top's bench check on the RTL at 6aaaaf6
+with STATUS busy held after an AHB-Lite reset while the core side still
+carries out a command from before it, as the interface specification, section
+Resets, asks. On the RTL at 6aaaaf6 itself, the run stops after 20 errors.
+There, the second STAGE0 completes without a wait while the core side still
+carries out the first command, the command written between the two AHB-Lite
+resets is lost, and every window through its entry is punted.
 
 Before the closing traffic was added (bench at d56e04b), ``ahb`` forwarded
 1,316 of 5,620 results (23.4%), ``mbist`` 1,321 of 5,036 (26.2%) and
@@ -429,7 +459,9 @@ as libraries.
 The four-state simulator listed under ``tools/`` takes the same list
 and the same plusargs. The twelve runs take 21 to 24 s together in Verilator
 (the bench checks of both levels at 7bbc5e6, on a loaded machine), against
-the 40 s that sign-off allows.
+the 40 s that sign-off allows. With the ``resets`` run as it now stands, the
+top's twelve runs take 25.0 to 28.5 s together (two bench checks on the RTL
+of the ``resets`` row above, on a loaded machine).
 
 Figures
 -------

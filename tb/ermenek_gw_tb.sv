@@ -756,6 +756,8 @@ module ermenek_gw_tb;
   int ahb_waits [int];
   longint ahb_data_start [int];
   longint ahb_data_start_hclk [int];
+  longint ahb_data_end [int];
+  longint ahb_data_end_hclk [int];
   int ahb_snapshot [int];
   bit ahb_snapshot_trusted [int];
 
@@ -777,11 +779,20 @@ module ermenek_gw_tb;
   longint ahb_reset_release_cycle;
   longint last_command_hclk;
 
+  // STATUS busy across AHB-Lite resets
+  bit busy_watch;
+  bit busy_low_seen;
+  int busy_breaks;
+  int status_extra;
+  string busy_trace;
+  string busy_break_text;
+
   // Reset after a chosen transfer, and the phase of its end
   int ahb_reset_after;
   int ahb_reset_delay;
   int ahb_reset_countdown;
   int ahb_reset_after_phase;
+  int ahb_reset_length;
   longint ahb_reset_start_cycle;
   realtime core_rise_time;
   realtime core_rise_period;
@@ -809,6 +820,13 @@ module ermenek_gw_tb;
     ahb_reset_after = -1;
     ahb_reset_delay = 0;
     ahb_reset_countdown = 0;
+    ahb_reset_length = AHB_RESET_CYCLES;
+    busy_watch = 1'b0;
+    busy_low_seen = 1'b0;
+    busy_breaks = 0;
+    status_extra = 0;
+    busy_trace = "";
+    busy_break_text = "";
     core_rise_time = 0.0;
     core_rise_period = 1.0;
   end
@@ -875,6 +893,16 @@ module ermenek_gw_tb;
     end
   endfunction
 
+  // Drop what is still queued, as a master does in reset
+  function automatic void drop_queued();
+    foreach (ahb_queue_id[k]) begin
+      ahb_aborted[ahb_queue_id[k]] = 1'b1;
+      ahb_done[ahb_queue_id[k]] = 1'b1;
+    end
+    ahb_queue.delete();
+    ahb_queue_id.delete();
+  endfunction
+
   function automatic void abort_transfers();
     if (data_active) begin
       ahb_aborted[data_id] = 1'b1;
@@ -899,6 +927,9 @@ module ermenek_gw_tb;
     ahb_reset_left = cycles;
     ahb_reset_start_cycle = hclk_cycle;
     status_trusted = 1'b0;
+    if (busy_watch) begin
+      busy_trace = {busy_trace, "R"};
+    end
     abort_transfers();
   endfunction
 
@@ -928,9 +959,14 @@ module ermenek_gw_tb;
     ahb_error[data_id] = error;
     ahb_rdata[data_id] = rdata;
     ahb_waits[data_id] = data_waits;
+    ahb_data_end[data_id] = core_cycle;
+    ahb_data_end_hclk[data_id] = hclk_cycle;
     ahb_done[data_id] = 1'b1;
     if (!data_request.select || data_request.trans < HTRANS_NONSEQ || error) begin
       return;
+    end
+    if (busy_watch) begin
+      watch_busy(rdata, data_waits);
     end
 
     // Track staging and commands
@@ -955,6 +991,38 @@ module ermenek_gw_tb;
     if (!data_request.write && data_request.address == ADDRESS_STATUS && !rdata[STATUS_BUSY] &&
         ahb_snapshot_trusted[data_id] && status_trusted && ahb_snapshot[data_id] > ended_version) begin
       ended_version = ahb_snapshot[data_id];
+    end
+  endfunction
+
+  // Busy falls once for each COMMAND write, and a write after a busy-0 read must not wait
+  function automatic void watch_busy(logic [31:0] rdata, int waits);
+    byte mark;
+    if (!data_request.write && data_request.address == ADDRESS_STATUS) begin
+      mark = (rdata[STATUS_BUSY] === 1'b0) ? "0" : "1";
+      if (mark == "1" && busy_low_seen) begin
+        busy_breaks++;
+        busy_break_text = $sformatf("STATUS %h at hclk cycle %0d after a busy-0 read with no COMMAND write between",
+                                    rdata, hclk_cycle);
+      end
+      if (mark == "0") begin
+        busy_low_seen = 1'b1;
+      end
+      if ((rdata & ~32'h1) !== 32'h0) begin
+        status_extra++;
+      end
+      if (busy_trace.len() == 0 || busy_trace[busy_trace.len() - 1] != mark) begin
+        busy_trace = $sformatf("%s%c", busy_trace, mark);
+      end
+    end else if (data_request.write && data_request.address <= ADDRESS_COMMAND) begin
+      if (busy_low_seen && waits != 0) begin
+        busy_breaks++;
+        busy_break_text = $sformatf("write to %h waited %0d cycles after a busy-0 read", data_request.address,
+                                    waits);
+      end
+      if (data_request.address == ADDRESS_COMMAND) begin
+        busy_low_seen = 1'b0;
+        busy_trace = {busy_trace, "C"};
+      end
     end
   endfunction
 
@@ -991,7 +1059,7 @@ module ermenek_gw_tb;
     if (ahb_reset_countdown > 0) begin
       ahb_reset_countdown--;
       if (ahb_reset_countdown == 0) begin
-        ahb_reset_request = AHB_RESET_CYCLES;
+        ahb_reset_request = ahb_reset_length;
       end
     end
 
@@ -1014,7 +1082,7 @@ module ermenek_gw_tb;
       data_active = 1'b0;
       ahb_reset_after = -1;
       ahb_reset_after_phase = core_phase_ps($realtime);
-      begin_ahb_reset(AHB_RESET_CYCLES);
+      begin_ahb_reset(ahb_reset_length);
     end else if (ahb_hready) begin
       if (data_active) begin
         complete_transfer();
@@ -2874,21 +2942,21 @@ module ermenek_gw_tb;
   localparam int RESET_PHASES = 16;
   localparam int RESET_STATUS_READS = 8;
 
-  // Two forwarded windows on every pipe through one SID entry
-  function automatic void probe_sid(sid_plan_t sid);
+  // Windows on every pipe through one SID entry, which the model must forward, or punt for a cleared entry
+  function automatic void probe_sid(sid_plan_t sid, int windows, bit forwarded);
     window_t window;
     result_t model;
     bit inner_ipv6;
     inner_ipv6 = (sid.behaviour == BEHAVIOUR_DT6);
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < windows; k++) begin
       window = build_window(plan.make_packet(main_rng, plan.make_sid(main_rng, sid), inner_ipv6,
                                              plan.pick_destination(main_rng, sid.vrf, inner_ipv6)),
                             main_rng.bits1536());
       for (int p = 0; p < 4; p++) begin
         model = shadow.lookup_now(p, window, 1'b1);
-        if (model.punt) begin
-          fail($sformatf("probe of SID function %h: the model punts the window of pipe %0d with reason %0d",
-                         sid.function_bits, p, model.reason));
+        if (model.punt == forwarded) begin
+          fail($sformatf("probe of SID function %h: the model gives punt %0d with reason %0d on pipe %0d",
+                         sid.function_bits, model.punt, model.reason, p));
         end
         directed_window[p].push_back(window);
         directed_beats[p].push_back(3);
@@ -2915,14 +2983,21 @@ module ermenek_gw_tb;
     string busy_text;
     string wait_text;
     bit wrong;
+    bit busy_seen;
     int wrong_count;
+    int busy_count;
+    int breaks_before;
 
     drain(2000);
     wrong_count = 0;
+    busy_count = 0;
+    busy_watch = 1'b1;
+    busy_low_seen = 1'b0;
     for (int repetition = 0; repetition < RESET_PHASES; repetition++) begin
       first = '{4'd0, free_function(4'd0), BEHAVIOUR_DT4, plan.vrfs[0]};
       second = '{4'd0, free_function(4'd0), BEHAVIOUR_DT6, plan.vrfs[0]};
       wait_not_busy(5000);
+      breaks_before = busy_breaks;
 
       // Choose the start edge that puts the end of the COMMAND data phase farthest from the phases met
       @(negedge hclk);
@@ -2975,46 +3050,236 @@ module ermenek_gw_tb;
                                 {16'h0, 4'hF, 4'(TARGET_SID0), sid_index(second.locator, second.function_bits)}, 0));
       ahb_wait(writes[2]);
 
-      // Check that STATUS reads 0 and no write waits until the next COMMAND write
+      // Busy may read 1 until its first 0 and never again before the next COMMAND write, and a write
+      // after a busy-0 read must not wait
       wrong = ahb_data_start_hclk[reads[0]] != ahb_reset_release_cycle + 1;
       busy_text = "";
+      busy_seen = 1'b0;
       foreach (reads[k]) begin
         busy_text = {busy_text, $sformatf(" %0d", ahb_rdata[reads[k]][STATUS_BUSY])};
-        wrong |= ahb_aborted[reads[k]] || ahb_rdata[reads[k]] !== 32'h0;
+        wrong |= ahb_aborted[reads[k]] || (ahb_rdata[reads[k]] & ~32'h1) !== 32'h0;
+        busy_seen |= ahb_rdata[reads[k]][STATUS_BUSY] !== 1'b0;
       end
       wait_text = "";
       foreach (writes[k]) begin
         wait_text = {wait_text, $sformatf(" %0d", ahb_waits[writes[k]])};
-        wrong |= ahb_aborted[writes[k]] || ahb_waits[writes[k]] != 0;
+        wrong |= ahb_aborted[writes[k]];
       end
-      if (wrong) begin
-        wrong_count++;
-        $display("BENCH reset from edge %0d after COMMAND at core_clk phase %0d ps, STAGE0 after read %0d: STATUS busy%s, write waits%s",
-                 start_edge, ahb_reset_after_phase, repetition % 2 == 1 ? 1 : RESET_STATUS_READS, busy_text,
-                 wait_text);
-      end
+      busy_count += busy_seen;
 
       // Send traffic through both entries, which must both be whole
       settle_commands();
       wait_not_busy(5000);
-      probe_sid(first);
-      probe_sid(second);
+      wrong |= busy_breaks != breaks_before;
+      if (wrong) begin
+        wrong_count++;
+        $display("BENCH reset from edge %0d after COMMAND at core_clk phase %0d ps, STAGE0 after read %0d: STATUS busy%s, write waits%s%s",
+                 start_edge, ahb_reset_after_phase, repetition % 2 == 1 ? 1 : RESET_STATUS_READS, busy_text,
+                 wait_text, busy_breaks != breaks_before ? {", ", busy_break_text} : "");
+      end
+      probe_sid(first, 2, 1'b1);
+      probe_sid(second, 2, 1'b1);
       drain(2000);
 
       // Free both indices for later repetitions, which overwrite these entries
       plan.sid_used[0][sid_index(first.locator, first.function_bits)] = 1'b0;
       plan.sid_used[0][sid_index(second.locator, second.function_bits)] = 1'b0;
     end
-    $display("BENCH reset from edge %0d after COMMAND: %0d repetitions at %0d core_clk phases, %0d with busy or a wait",
-             start_edge, RESET_PHASES, phase_seen.size(), wrong_count);
+    busy_watch = 1'b0;
+    $display("BENCH reset from edge %0d after COMMAND: %0d repetitions at %0d core_clk phases, %0d with busy 1 after the release, %0d breaking the busy rule",
+             start_edge, RESET_PHASES, phase_seen.size(), busy_count, wrong_count);
     if (wrong_count > 0) begin
-      fail($sformatf("after an AHB-Lite reset from edge %0d after COMMAND, STATUS was not 0 or a write waited in %0d of %0d repetitions",
+      fail($sformatf("after an AHB-Lite reset from edge %0d after COMMAND, STATUS busy or a write broke the rule in %0d of %0d repetitions",
                      start_edge, wrong_count, RESET_PHASES));
     end
     if (phase_seen.size() < RESET_PHASES) begin
       fail($sformatf("resets from edge %0d after COMMAND met only %0d core_clk phases", start_edge,
                      phase_seen.size()));
     end
+  endtask
+
+  // A command written between two AHB-Lite resets while the core side still carries out one from before
+  localparam int BETWEEN_REPETITIONS = 12;
+  localparam int RUN_END_CYCLES = 5600;
+  localparam int CLEAR_END_CYCLES = 900;
+  int between_wrong [2];
+  int between_count [2];
+
+  // Read STATUS back to back until the core cycle has passed a bound, and busy is low if asked
+  task automatic poll_status(longint until_cycle, bit until_low, int limit_cycles);
+    logic [31:0] status;
+    longint start;
+    bit more;
+    start = core_cycle;
+    do begin
+      read_status(status);
+      more = core_cycle < until_cycle || (until_low && status[STATUS_BUSY] !== 1'b0);
+      if (more && core_cycle - start > limit_cycles) begin
+        fail($sformatf("STATUS %h after %0d core cycles of polling", status, limit_cycles));
+        return;
+      end
+    end while (more);
+  endtask
+
+  task automatic wait_reset_start();
+    while (!ahb_in_reset) begin
+      @(negedge hclk);
+    end
+  endtask
+
+  task automatic wait_reset_end();
+    while (ahb_in_reset) begin
+      @(negedge hclk);
+    end
+  endtask
+
+  // The first command is held by the clear after a core reset, or is an MBIST run
+  task automatic command_between_resets(bit through_mbist, int repetition);
+    sid_plan_t first;
+    sid_plan_t second;
+    entry_t entry;
+    string kind;
+    string problem;
+    int first_command;
+    int writes [$];
+    int first_edge;
+    int second_edge;
+    int second_length;
+    int first_phase;
+    int breaks_before;
+    int extra_before;
+    longint earliest_end;
+    longint release_hclk;
+
+    kind = through_mbist ? "MBIST run" : "clear after a core reset";
+    first = '{4'd0, free_function(4'd0), BEHAVIOUR_DT4, plan.vrfs[0]};
+    second = '{4'd0, free_function(4'd0), BEHAVIOUR_DT6, plan.vrfs[0]};
+    first_edge = 10 + main_rng.below(21);
+    second_edge = 1 + main_rng.below(20);
+    second_length = AHB_RESET_CYCLES + main_rng.below(3);
+    problem = "";
+    wait_not_busy(5000);
+    wait_hclk(main_rng.below(40));
+    @(negedge hclk);
+    busy_watch = 1'b1;
+    busy_low_seen = 1'b0;
+    busy_trace = "";
+    breaks_before = busy_breaks;
+    extra_before = status_extra;
+
+    // Start the first command and poll STATUS up to the first reset
+    if (through_mbist) begin
+      raise_mbist();
+      wait_core(20);
+      first_command = ahb_push(HTRANS_NONSEQ, 1'b1, 1'b1, ADDRESS_COMMAND, 3'd2, 32'h0001_0000, 0);
+    end else begin
+      core_reset_pulse(CORE_RESET_CYCLES);
+      first_command = push_table_write(TARGET_SID1, int'(sid_index(first.locator, first.function_bits)),
+                                       sid_entry(1'b1, first.behaviour, first.locator, first.function_bits,
+                                                 first.vrf), 4'hF);
+    end
+    ahb_reset_after = first_command;
+    ahb_reset_delay = first_edge - 1;
+    repeat (40) begin
+      void'(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b0, ADDRESS_STATUS, 3'd2, 32'h0, 0));
+    end
+    ahb_wait(first_command);
+    earliest_end = through_mbist ? ahb_data_start[first_command] + MARCH_CYCLES : clear_from + CLEAR_CYCLES;
+    wait_reset_start();
+    drop_queued();
+    first_phase = ahb_reset_after_phase;
+    if (ahb_reset_start_cycle != ahb_data_end_hclk[first_command] + first_edge - 1) begin
+      problem = {problem, ", the first reset missed its edge"};
+    end
+
+    // Write the second command from the first cycle after the release. Its writes wait while the first
+    // command runs.
+    entry = sid_entry(1'b1, second.behaviour, second.locator, second.function_bits, second.vrf);
+    ended_version = shadow.version;
+    writes.delete();
+    writes.push_back(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b1, 6'h00, 3'd2, entry[31:0], 0));
+    writes.push_back(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b1, 6'h04, 3'd2, entry[63:32], 0));
+    writes.push_back(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b1, ADDRESS_COMMAND, 3'd2,
+                              {16'h0, 4'hF, 4'(TARGET_SID0), sid_index(second.locator, second.function_bits)}, 0));
+    repeat (40) begin
+      void'(ahb_push(HTRANS_NONSEQ, 1'b1, 1'b0, ADDRESS_STATUS, 3'd2, 32'h0, 0));
+    end
+    wait_reset_end();
+    release_hclk = ahb_reset_release_cycle;
+    ahb_reset_after = writes[2];
+    ahb_reset_delay = second_edge - 1;
+    ahb_reset_length = second_length;
+    ahb_wait(writes[2]);
+    foreach (writes[k]) begin
+      if (ahb_aborted[writes[k]] || ahb_error[writes[k]]) begin
+        problem = {problem, $sformatf(", write %0d of the second command ended with error %0d aborted %0d", k,
+                                      ahb_error[writes[k]], ahb_aborted[writes[k]])};
+      end
+    end
+    if (ahb_data_start_hclk[writes[0]] != release_hclk + 1) begin
+      problem = {problem, ", STAGE0 was not in the first cycle after the release"};
+    end
+
+    // The first command is still running at the release, so busy is 1 and STAGE0 waits for its end
+    if (ahb_data_end[writes[0]] < earliest_end) begin
+      problem = {problem, $sformatf(", STAGE0 completed %0d core cycles before the first command can end",
+                                    earliest_end - ahb_data_end[writes[0]])};
+    end
+
+    // Second reset, then poll STATUS from the first cycle after it
+    wait_reset_start();
+    drop_queued();
+    ahb_reset_length = AHB_RESET_CYCLES;
+    if (ahb_reset_start_cycle != ahb_data_end_hclk[writes[2]] + second_edge - 1) begin
+      problem = {problem, ", the second reset missed its edge"};
+    end
+    $display("BENCH command between AHB-Lite resets, %s, repetition %0d: first reset from edge %0d (core_clk phase %0d ps), STAGE0 waited %0d cycles, second reset from edge %0d for %0d cycles (phase %0d ps)",
+             kind, repetition, first_edge, first_phase, ahb_waits[writes[0]], second_edge, second_length,
+             ahb_reset_after_phase);
+    poll_status(0, 1'b0, 0);
+    wait_reset_end();
+
+    // Let the first command end, and the MBIST clear after it
+    if (through_mbist) begin
+      poll_status(ahb_data_start[first_command] + RUN_END_CYCLES, 1'b0, 2 * RUN_END_CYCLES);
+      lower_mbist();
+    end
+    poll_status(clear_from + CLEAR_END_CYCLES, 1'b1, 8000);
+    repeat (16) begin
+      poll_status(0, 1'b0, 0);
+    end
+    busy_watch = 1'b0;
+    if (busy_breaks != breaks_before) begin
+      problem = {problem, ", ", busy_break_text};
+    end
+    if (status_extra != extra_before) begin
+      problem = {problem, $sformatf(", %0d STATUS reads showed bits other than busy", status_extra - extra_before)};
+    end
+    $display("BENCH   STATUS busy %s (C COMMAND write, R reset)%s", busy_trace, problem);
+    between_count[through_mbist]++;
+    if (problem != "") begin
+      between_wrong[through_mbist]++;
+      fail($sformatf("command between AHB-Lite resets, %s, repetition %0d: %s", kind, repetition,
+                     problem.substr(2, problem.len() - 1)));
+    end
+
+    // Load the tables again and send traffic through both commands
+    settle_commands();
+    if (through_mbist) begin
+      probe_sid(plan.sids[0], 1, 1'b0);
+      drain(2000);
+      load_plan(1'b1);
+    end else begin
+      reload_except(-1, -1);
+    end
+    settle_commands();
+    if (!through_mbist) begin
+      probe_sid(first, 1, 1'b1);
+    end
+    probe_sid(second, 1, 1'b1);
+    drain(2000);
+    plan.sid_used[0][sid_index(first.locator, first.function_bits)] = 1'b0;
+    plan.sid_used[0][sid_index(second.locator, second.function_bits)] = 1'b0;
   endtask
 
   task automatic run_resets();
@@ -3206,6 +3471,16 @@ module ermenek_gw_tb;
     for (int start_edge = 1; start_edge <= RESET_START_EDGES; start_edge++) begin
       reset_after_command(start_edge);
     end
+
+    // A command between two AHB-Lite resets, behind a table clear or an MBIST run
+    $display("BENCH a command between two AHB-Lite resets while the core side still carries out an earlier one");
+    between_count = '{0, 0};
+    between_wrong = '{0, 0};
+    for (int repetition = 0; repetition < BETWEEN_REPETITIONS; repetition++) begin
+      command_between_resets(repetition % 2 == 1, repetition / 2);
+    end
+    $display("BENCH command between AHB-Lite resets: %0d of %0d behind the clear and %0d of %0d behind MBIST broke STATUS or waits",
+             between_wrong[0], between_count[0], between_wrong[1], between_count[1]);
 
     // Fail a run in which no clear saw a beat offered
     $display("BENCH %0d pipes checked for two buffered beats during a clear", buffer_checks);
