@@ -274,8 +274,10 @@ Clocks and resets
      - drives both domains while ``test_mode`` is high
 
 Data crosses between ``core_clk`` and ``hclk`` only under a request and
-acknowledge handshake whose two signals pass two-flop synchronizers, so you
-can run the two clocks from unrelated sources. The clock muxes are not glitch-free, so
+acknowledge handshake whose signals pass two-flop synchronizers, as does the
+core side's level that tells the ``hclk`` side after an AHB-Lite reset that a
+command is still under way, so you can run the two clocks from unrelated
+sources. The clock muxes are not glitch-free, so
 ``test_mode`` may change only while the clocks are stopped or both resets are
 asserted. The test description gives the test pins and modes.
 

@@ -804,8 +804,9 @@ response with no wait. Bits that a register does not list read as 0.
      - fail bit of each SRAM of slice N in bits G+3:0 (see MBIST)
 
 STATUS busy is high from the data phase of a COMMAND write until the command
-has ended and the handshake has returned to rest, or until an AHB-Lite reset
-(see Resets). While busy is high, a write to STAGEk or COMMAND waits with
+has ended and the handshake has returned to rest; after an AHB-Lite reset it
+is high while the core side still carries out a command from before the
+reset (see Resets). While busy is high, a write to STAGEk or COMMAND waits with
 ``ahb_hreadyout`` low, and completes in the cycle after busy falls. Reads
 never wait. Poll STATUS until busy is low before you write STAGEk or COMMAND,
 because a waiting write holds the bus, and every other target on it, for up
@@ -908,16 +909,18 @@ Resets
    * - ``ahb_hresetn``
      - 4 ``hclk`` cycles low
      - Ends any AHB-Lite transfer. A STAGEk or COMMAND write that is waiting
-       on busy is ended with nothing written. Clears STATUS and MBIST_FAILn,
-       and leaves STAGEk and COMMAND unchanged. STATUS reads 0, busy
-       included, from the first cycle after the release until the next
-       COMMAND write, and writes do not wait meanwhile. A command that the
-       core side has copied is still carried out, and a command written
-       after the reset waits for it on the core side. An open command that
-       the core side has not copied yet is copied during the reset while
-       ``core_clk`` is fast enough (see below). An MBIST run in progress
-       goes on to its end, but its result never reaches STATUS or
-       MBIST_FAILn. Tables, locators and configuration are not affected.
+       on busy is ended with nothing written. Clears STATUS's done, aborted
+       and fail bits and MBIST_FAILn, and leaves STAGEk and COMMAND
+       unchanged. A command whose COMMAND write has completed is carried out
+       whole and once, in order with the others, whatever AHB-Lite resets
+       follow: one that the core side has not copied yet is copied during
+       the reset while ``core_clk`` is fast enough (see below). From the
+       first cycle after the release, busy reads 1 while the core side
+       still carries out a command from before the reset, and writes wait
+       meanwhile. Busy then reads 0 until the next COMMAND write, and never
+       reads 0 and then 1 without one. An MBIST run in progress goes on to
+       its end, with busy 1 until then, but its result never reaches STATUS
+       or MBIST_FAILn. Tables, locators and configuration are not affected.
 
 An AHB-Lite transfer in the first cycle after ``ahb_hresetn`` rises is taken
 normally. A header offered in the first cycle after ``core_rst_n`` rises is
@@ -926,18 +929,26 @@ ended.
 
 An AHB-Lite reset holds the request of an open command for its first three
 cycles, and the core side copies the command by the third ``core_clk`` edge
-after the request rises. Four cycles therefore let the core side copy the
-command before a write in the first cycle after the release can change
-staging, as long as the ``core_clk`` period is at most twice the ``hclk``
-period (4 ns). With a slower ``core_clk``, as in a PLL bypass, hold
-``ahb_hresetn`` low for ``R`` cycles such that ``R + 2`` ``hclk`` periods
-exceed three ``core_clk`` periods (six cycles for 5 ns). With a ``core_clk``
-period of four ``hclk`` periods (8 ns) or more, the request can end before
-the core side sees it, so a command written just before the reset can be lost
-however long the reset is. These figures assume that the core side is idle
-when the command is written. A command that still waits on the core side for
-one copied before an earlier AHB-Lite reset can be lost, or copied with
-staging written after the release.
+after the request rises. The core side's answer that it has the command
+reaches the ``hclk`` side by the third ``hclk`` edge after that, and from
+then on busy stays 1 and writes wait until the command has ended. Four cycles
+therefore let the core side copy the command and report it before a write in
+the first cycle after the release can change staging, as long as the
+``core_clk`` period is at most the ``hclk`` period. With a slower
+``core_clk``, as in a PLL bypass, hold ``ahb_hresetn`` low for ``R`` cycles
+such that ``R - 1`` ``hclk`` periods exceed three ``core_clk`` periods (nine
+cycles for 5 ns). With a ``core_clk`` period of four ``hclk`` periods (8 ns)
+or more, the request can end before the core side sees it, so a command
+written just before the reset can be lost however long the reset is.
+
+Staging, COMMAND and the request have no reset. At power-up, keep
+``core_rst_n`` low until ``ahb_hresetn`` has been low for four ``hclk``
+cycles, so that the AHB-Lite reset has dropped any request left by the
+power-up before the core side leaves its reset; otherwise the core side can
+carry out the power-up content of staging and COMMAND as a command. Both
+resets asserted together at power-up for their minimum lengths meet this
+while the ``hclk`` period is at most four times the ``core_clk`` period
+(2.96 ns at the rated ``core_clk``).
 
 Requests that meet
 ------------------

@@ -120,6 +120,7 @@ module ermenek_gw (
   // Command crossing
   logic                     req;
   logic                     ack;
+  logic                     engaged;
   logic [255:0]             stage;
   logic [16:0]              command;
 
@@ -343,6 +344,7 @@ module ermenek_gw (
     .hresp        (ahb_hresp),
     .req          (req),
     .ack          (ack),
+    .engaged      (engaged),
     .stage        (stage),
     .command      (command),
     .core_aborted (mbist_aborted),
@@ -360,6 +362,7 @@ module ermenek_gw (
     .stage       (stage),
     .command     (command),
     .ack         (ack),
+    .engaged     (engaged),
     .tbl_ready   (tbl_ready),
     .tbl_valid   (tbl_valid),
     .tbl_beat    (tbl_beat),

@@ -22,6 +22,7 @@ module gw_ahb_target #(
 
   output logic                   req,
   input  logic                   ack,
+  input  logic                   engaged,
   output logic [255:0]           stage,
   output logic [16:0]            command,
   input  logic                   core_aborted,
@@ -33,9 +34,11 @@ module gw_ahb_target #(
   localparam logic [3:0] WORD_FAIL0 = 4'd12;
 
   logic                   ack_sync;
+  logic                   engaged_sync;
   logic                   ack_armed;
   logic [2:0]             reset_age;
   logic                   handshake_stale;
+  logic                   core_held;
   logic                   write_pending;
   logic [3:0]             write_word;
   logic                   error_first;
@@ -54,6 +57,7 @@ module gw_ahb_target #(
   logic                   handshake_done;
   logic                   req_next;
   logic                   stale_next;
+  logic                   held_next;
   logic                   busy_next;
   logic [255:0]           stage_next;
   logic [16:0]            command_next;
@@ -63,11 +67,17 @@ module gw_ahb_target #(
   logic                   forward;
   logic [31:0]            read_value;
 
-  // Synchronize the acknowledge
+  // Synchronize the acknowledge and the core side's engaged level
   sync_2ff u_ack_sync (
     .clk (clk),
     .d   (ack),
     .q   (ack_sync)
+  );
+
+  sync_2ff u_engaged_sync (
+    .clk (clk),
+    .d   (engaged),
+    .q   (engaged_sync)
   );
 
   // Decode the address phase
@@ -101,11 +111,20 @@ module gw_ahb_target #(
     end
   end
 
-  // Keep a request or acknowledge left over from before an AHB reset out of
-  // busy until the next COMMAND write, so that STATUS reads 0 and writes do
-  // not wait after the release. The core side still ends the copied command.
+  // An AHB reset ends this side's part of the handshake, while the core
+  // side can still carry out a command that it copied before or during the
+  // reset. core_held, set by a reset that meets an open handshake or an
+  // engaged core side, keeps busy high from the release until the core side
+  // is idle with req seen low and ack low. Writes wait meanwhile, so the
+  // next command is raised only when the core side can copy it, and a later
+  // reset holds its request as for an idle core side. core_held clears only
+  // on engaged and ack both low, which last until the next COMMAND write.
+  // A request or acknowledge left over from before the reset is kept out of
+  // busy until that write, so busy falls once and stays low until then.
+  assign held_next = hresetn ? core_held & (engaged_sync | ack_sync) :
+                               core_held | req | ack_sync | engaged_sync;
   assign stale_next = ~hresetn | (handshake_stale & ~command_write);
-  assign busy_next = (req_next | ack_sync) & ~stale_next;
+  assign busy_next = ((req_next | ack_sync) & ~stale_next) | held_next;
 
   // Count the cycles of an AHB reset
   always_ff @(posedge clk) begin
@@ -120,6 +139,7 @@ module gw_ahb_target #(
   always_ff @(posedge clk) begin
     req <= req_next;
     handshake_stale <= stale_next;
+    core_held <= held_next;
     ack_armed <= req & req_next & (ack_armed | ~ack_sync);
   end
 

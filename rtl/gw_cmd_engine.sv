@@ -11,6 +11,7 @@ module gw_cmd_engine #(
   input  logic [255:0]      stage,
   input  logic [16:0]       command,
   output logic              ack,
+  output logic              engaged,
 
   input  logic [SLICES-1:0] tbl_ready,
   output logic [SLICES-1:0] tbl_valid,
@@ -58,9 +59,8 @@ module gw_cmd_engine #(
 
   // Copy the staged entry and command in the first idle cycle that sees the
   // request. Both are stable then, because the AHB-Lite side holds every
-  // staging and command write while req or the synchronized ack is high.
-  // After an AHB reset drops req, the next write lands two hclk cycles
-  // later, when req_sync has long fallen.
+  // staging and command write while req or the synchronized ack is high,
+  // and after an AHB reset until the synchronized engaged has fallen.
   assign copy = (state == IDLE) & req_sync;
 
   clock_gate u_copy_gate (
@@ -95,16 +95,22 @@ module gw_cmd_engine #(
     end
   end
 
-  // Step through the command
+  // Step through the command. engaged is high while the synchronized req is
+  // high or a command is under way, one cycle late on both edges, so it has
+  // no gap from a copy until the engine is idle with req low again. The
+  // AHB-Lite side reads it after an AHB reset to learn when this side can no
+  // longer copy, carry out or acknowledge a command from before the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       ack <= 1'b0;
+      engaged <= 1'b0;
       req_dropped <= 1'b0;
       tbl_valid <= '0;
       mbist_start <= 1'b0;
     end else begin
       mbist_start <= 1'b0;
+      engaged <= req_sync | (state != IDLE);
       if ((state != IDLE) & (state != ACKED) & ~req_sync) begin
         req_dropped <= 1'b1;
       end

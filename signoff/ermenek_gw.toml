@@ -73,6 +73,12 @@ to = ["u_ahb.u_ack_sync.meta"]
 reason = "return half of the four-phase command handshake: ack is a level held until req falls, and enters the hclk domain through the two-flop synchronizer u_ahb.u_ack_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_engine.engaged"]
+to = ["u_ahb.u_engaged_sync.meta"]
+reason = "the command engine's engaged level, high from the synchronized req until the engine is idle with req seen low, enters the hclk domain through the two-flop synchronizer u_ahb.u_engaged_sync; the hclk side reads it after an AHB reset to keep busy high while a command from before the reset is under way"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb.stage", "u_ahb.command"]
 to = ["u_engine.entry", "u_engine.order"]
