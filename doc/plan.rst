@@ -167,7 +167,12 @@ until the acknowledge has been seen, because a write to them waits while the
 command is open and they have no reset. The core side copies them in the
 first cycle in which it sees the synchronized request, and only then sends
 the four beats. MBIST runs take the same path, so a run and a table command
-never overlap.
+never overlap. An AHB-Lite reset ends the ``hclk`` side's part of the
+handshake but not the core side's. The command engine therefore drives a
+third level, ``engaged``, high from the synchronized request until it is idle
+with the request seen low, and the AHB-Lite target holds busy high after the
+reset for as long as that level, synchronized to ``hclk``, stays high. The
+next command is then raised only when the core side can copy it.
 
 A March C- run is ten operations for each of the 256 addresses in each of
 two backgrounds, 5,120 ``core_clk`` cycles, plus the crossing, the wait for
@@ -538,10 +543,14 @@ The RTL is frozen at commit ef01f40, after the first routed runs of both
 levels: the slice met timing once its outline was sized for routing, and
 the top's misses lay in its tree and constraints, not in its logic. From
 here on an RTL change needs a reason from a report, a review or a failing
-test, given in its commit and in a record under runs/. One such change has
-been made since: commit cd96454 keeps an acknowledge left over from an
-AHB-Lite reset out of STATUS busy (run record "STATUS busy after an
-AHB-Lite reset, and the top rebuilt around it").
+test, given in its commit and in a record under runs/. Two such changes
+have been made since, both in the spine's command crossing from ``hclk``
+to ``core_clk``: commit cd96454 keeps an acknowledge left over from an AHB-Lite reset
+out of STATUS busy (run record "STATUS busy after an AHB-Lite reset, and the
+top rebuilt around it"), and commit 7dabe86 keeps busy high after an
+AHB-Lite reset while the core side still carries out a command, so that a
+command written between two resets is not lost (run record "A table command
+between two AHB-Lite resets, and the top rebuilt around the mend").
 
 .. list-table::
    :header-rows: 1
