@@ -9,7 +9,7 @@ SLICE := $(BUILD)/gw_slice
 TOP := $(BUILD)/ermenek_gw
 VIEWS := $(SLICE)/views
 
-.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-scan-repair slice-eco slice-recover slice-eco-timing slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-recover top-eco top-eco-timing top-finish slice-gds top-gds \
+.PHONY: all slice-synth slice-floorplan slice-place slice-timing slice-cts slice-route slice-repair slice-scan-repair slice-eco slice-recover slice-eco-timing slice-finish top-synth top-views top-floorplan top-place top-timing top-cts top-route top-repair top-recover top-eco top-eco-timing top-slew-size top-finish slice-gds top-gds \
   check-floorplan check-floorplan-top pictures drop-maps signoff-csv handoff signoff release ci clean FORCE
 all: slice-place slice-timing top-views top-place top-timing check-floorplan check-floorplan-top slice-equiv top-equiv
 
@@ -37,6 +37,7 @@ top-repair: $(TOP)/repaired.odb
 top-recover: $(TOP)/recovered.odb
 top-eco: $(TOP)/eco.odb
 top-eco-timing: $(TOP)/eco_timed.odb
+top-slew-size: $(TOP)/sized.odb
 top-finish: $(TOP)/final.odb
 check-floorplan-top: $(TOP)/floorplan.checked
 
@@ -409,11 +410,23 @@ eco-broken: $(TOP)/eco.odb
 	  FLOW_OUTPUT=$(ECO_BROKEN)/eco_timed.odb FLOW_ECO_MARGINS="800 12 1" \
 	  scripts/checks/expect_failure.sh $(ECO_BROKEN) eco_timing "under 800 ps of setup" $(PNR_RUN) flow/eco_timing.tcl
 
-$(TOP)/finish.stamp: $(TOP)/eco_timed.odb FORCE
-	$(call stamp,$@,$(TOP)/eco_timed.odb flow/finish.tcl flow/parasitics.tcl flow/extract.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
+# Drivers whose nets stay over the slew limit with no faster flavour left,
+# one drive strength up
+TOP_SLEW_SIZE := flow/top/slew_size.tcl flow/read_corners.tcl flow/parasitics.tcl flow/extract.tcl $(FLOW_TRIAL_HOOK)
+$(TOP)/slew_size.stamp: $(TOP)/eco_timed.odb FORCE
+	$(call stamp,$@,$(TOP)/eco_timed.odb $(TOP_SLEW_SIZE) $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS) $(PNR_DONT_USE))
+$(TOP)/sized.odb: $(TOP)/slew_size.stamp
+	@echo "Slew sizing on ermenek_gw"
+	@$(TOP_STAGE_ENV) FLOW_TRIAL_HOOK=$(FLOW_TRIAL_HOOK) FLOW_INPUT=$(TOP)/eco_timed.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ \
+	  $(PNR_RUN) flow/top/slew_size.tcl > $(TOP)/logs/slew_size.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/slew_size.log; exit 1; }
+	@grep "^slew: .* sized up" $(TOP)/logs/slew_size.log
+
+$(TOP)/finish.stamp: $(TOP)/sized.odb FORCE
+	$(call stamp,$@,$(TOP)/sized.odb flow/finish.tcl flow/parasitics.tcl flow/extract.tcl $(TOP_STAGE) $(TOP_SDC) $(TOP_VIEWS) $(KIT),$(TOOL_VERSIONS))
 $(TOP)/final.odb: $(TOP)/finish.stamp
 	@echo "Filling and extracting ermenek_gw"
-	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/eco_timed.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(TOP)/final.def \
+	@$(TOP_STAGE_ENV) FLOW_INPUT=$(TOP)/sized.odb FLOW_SDC=$(word 1,$(TOP_SDC)) FLOW_OUTPUT=$@ FLOW_DEF=$(TOP)/final.def \
 	  FLOW_SPEF=$(TOP)/final.spef \
 	  $(PNR_RUN) flow/finish.tcl > $(TOP)/logs/finish.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/finish.log; exit 1; }
