@@ -296,7 +296,9 @@ asserted. The test description gives the test pins and modes.
 
 Each flop has a synchronous reset or none, so the clock of a domain must run
 while its reset is low. The two resets are independent: you can assert either
-alone and release them in either order. After ``core_rst_n`` rises, and once
+alone and release them in either order. At power-up only, keep
+``core_rst_n`` low until ``ahb_hresetn`` has been low for four ``hclk``
+cycles, because staging and COMMAND have no reset. After ``core_rst_n`` rises, and once
 ``mbist_mode`` is low, each slice clears its tables within 800 core cycles.
 Headers are held and table commands wait until the clear ends. The interface
 specification, section Resets, gives what each reset does.
