@@ -596,3 +596,25 @@ the SRAMs' typical-only views are estimates.
      - 0
      - 62,646
      - 24_ahb_reset_busy
+   * - t20
+     - 7dabe86
+     - top
+     - from synthesis after the command crossing's mend, around t19's slice; hold buffers recovered (3,757 of 9,756 taken out); timing ECO with 15 swaps and 77 hold buffers; 6,076 hold buffers; whole sign-off failed electrical on the clock mux select net (336 ps of slew at SS) and was stopped there
+     - +10.1
+     - not read
+     - +12.0
+     - not read
+     - 0
+     - 63,426
+     - 25_commands_between_resets
+   * - t21
+     - 6989e26
+     - top
+     - t20 with the slew sizing stage (u_core_clock_mux.u_sel_inv INVx1 to INVx2); whole sign-off passed 29 checks and failed levels on the slice's report of t19 (setup +10.0 ps, hold +12.0 ps); levels passed alone after the slice's run again at this RTL
+     - +10.1
+     - not read
+     - +12.0
+     - not read
+     - 0
+     - 63,426
+     - 25_commands_between_resets

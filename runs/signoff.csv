@@ -2,19 +2,19 @@ name,figure,value
 ermenek_gw,bench_header_to_rewrite_cycles,15
 ermenek_gw,bench_mbist_cycles,5162
 ermenek_gw,bench_packet_interval_cycles,3
-ermenek_gw,cell_area_um2,8897.11
+ermenek_gw,cell_area_um2,8895.43
 ermenek_gw,core_area_um2,231305
 ermenek_gw,die_area_um2,231305
-ermenek_gw,excepted_endpoints,1830
+ermenek_gw,excepted_endpoints,1834
 ermenek_gw,exceptions,21
-ermenek_gw,hold_slack_ns,0.011865
+ermenek_gw,hold_slack_ns,0.011996
 ermenek_gw,max_delays_ns,0.7407
 ermenek_gw,period_ns,0.7407
-ermenek_gw,power_mw,366.688
-ermenek_gw,setup_slack_ns,0.009347
-ermenek_gw,synth_cells,31850
-ermenek_gw,timed_endpoints,94513
-ermenek_gw,wire_length_um,1.91439e+06
+ermenek_gw,power_mw,366.599
+ermenek_gw,setup_slack_ns,0.010025
+ermenek_gw,synth_cells,31865
+ermenek_gw,timed_endpoints,94537
+ermenek_gw,wire_length_um,1.95756e+06
 gw_slice,bench_header_to_rewrite_cycles,15
 gw_slice,bench_mbist_cycles,5162
 gw_slice,bench_packet_interval_cycles,3
