@@ -12,19 +12,24 @@ writes and MBIST results, and the MBIST controller.
 
 ![Routed top level: four slices beside the spine](doc/images/ermenek_gw_routed.png)
 
-**Release 1.1 is not made yet.** The layouts of main are those of run t19,
-built from an empty build folder at commit cd96454: the top laid out again
-from synthesis after the AHB-Lite target's STATUS busy mend (interface
-specification, section Resets), and the slice, whose RTL and figures are
-those of t17. Both levels passed the whole sign-off
-(`make signoff SIGNOFF_ARGS=--record` run by its steps, run record "STATUS
-busy after an AHB-Lite reset, and the top rebuilt around it"), and
-runs/signoff.csv holds their figures. The testbench gained its AHB-Lite
-reset test after those runs started, so sign-off's function checks (lock,
-design, bench, mutants, coverage, gatesim) were run again at both levels
-with it and passed. The release run, `make release` once from a clean
-checkout with an empty build folder and an empty home folder, has not been
-made, and the hand-off views of t19 have not been built.
+**Release 1.1 is not made yet.** The layouts of main are those of run t21,
+built at commit 6989e26: the top laid out again from synthesis after the
+command crossing's mend of 7dabe86, which keeps STATUS busy high after an
+AHB-Lite reset while the core side still carries out a command (interface
+specification, section Resets), with one driver sized up by the slew sizing
+stage on the routed top. The slice's RTL, netlist and layout are those of
+t17. The top's whole sign-off of t21 (`signoff run
+signoff/ermenek_gw.toml --record`) passed 29 checks and failed one,
+`levels`, because the slice's report that it read came from before the RTL
+change, and sign-off counts every RTL file among the slice's inputs. The
+slice's whole sign-off then ran again at this RTL (SIGNOFF PASS, 28
+checks, every figure as in t19), and the top's `levels` check, run alone
+after it, passed (run record "A table command between two AHB-Lite resets,
+and the top rebuilt around the mend"). A whole run of the top after the slice's is still to be made.
+runs/signoff.csv holds both levels' figures from these `--record` runs. The
+release run, `make release` once from a clean checkout with an empty build
+folder and an empty home folder, has not been made, and the hand-off views
+of t21 have not been built.
 
 **Release 1.0 is commit 858a7d0.** From a clean checkout of it, with an
 empty build folder and an empty home folder, `make release` rebuilt both
@@ -33,10 +38,10 @@ release bars at both levels (slice 29 checks, top 31 checks), passed the
 project's 14 own checks and the scan shift and reset simulations, and built
 and read back every hand-off view (run record "Release 1.0"). The release
 layouts are those of runs r15 (slice) and t6 (top), byte for byte. Its
-RTL is that of ef01f40, where the RTL was frozen; main's RTL differs by the
-spine's STATUS busy mend at cd96454 (implementation plan, section RTL
-freeze). Later commits build other layouts: to rebuild release 1.0, check out
-858a7d0 and run `make release` there with an empty build folder.
+RTL is that of ef01f40, where the RTL was frozen; main's RTL differs by two
+mends of the spine's command crossing, at cd96454 and 7dabe86
+(implementation plan, section RTL freeze). Later commits build other
+layouts: to rebuild release 1.0, check out 858a7d0 and run `make release` there with an empty build folder.
 
 What the flow does since release 1.0, each by default:
 
@@ -58,6 +63,9 @@ What the flow does since release 1.0, each by default:
   routed levels, and a timing ECO by query"). On a setup path with no cell
   left to swap, the ECO takes out every second buffer of a chain of repair
   buffers and sizes the rest up (since 75037bd).
+- A driver whose net stays over 300 ps of slew on sign-off's extraction,
+  with no faster flavour left, goes one drive strength up on the routed top
+  (`flow/top/slew_size.tcl`, since 6989e26).
 - The top's hold repairs before routing may use the kit's delay cells
   HB2xp67 to HB4xp67 (run record "Hold buffers with the kit's delay cells,
   and the slice's hold ECO").
@@ -70,35 +78,37 @@ Tools and their versions are in tools/README.rst.
 
 ## Targets and results
 
-Figures come from run t19 (commit cd96454, both levels built from an empty
-build folder): the whole sign-off of each level, with sign-off's function
-checks run again with the current testbench, the own checks, `make
-correlate` and `make hold-classes` on t19, all in run record "STATUS busy
-after an AHB-Lite reset, and the top rebuilt around it". Release 1.0's are
-in run record "Release 1.0". Every figure that rests on the SRAMs'
-typical-only views is an estimate.
+Figures of the top come from run t21 (commit 6989e26): its whole sign-off,
+the own checks, `make correlate` and `make hold-classes`, in run record "A
+table command between two AHB-Lite resets, and the top rebuilt around the
+mend". The slice's layout is that of t17. Its whole sign-off ran again at
+the current RTL and gave every figure of t19 (run record "STATUS busy after
+an AHB-Lite reset, and the top rebuilt around it"), so the slice's rows name
+t19. Release 1.0's are in run record "Release 1.0". Every
+figure that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Header to rewrite, three-beat windows at one every three cycles as the requirements send them (bound behind short windows: interface specification, section Flow control and timing) | at most 17 cycles | 15 | sign-off bench, `workload` (t19) | met |
-| Packet interval per pipe | 3 cycles | 3.0 | sign-off bench, `workload` (t19) | met |
-| MBIST run | under 50,000 cycles | 5,162 | sign-off bench, `mbist` (t19) | met |
-| STATUS after an AHB-Lite reset | 0 until the next COMMAND write, no write waiting | 0 in every read, no wait, in 128 resets after a COMMAND | sign-off bench, `resets` (t19 RTL) | met |
+| Header to rewrite, three-beat windows at one every three cycles as the requirements send them (bound behind short windows: interface specification, section Flow control and timing) | at most 17 cycles | 15 | sign-off bench, `workload` (t21) | met |
+| Packet interval per pipe | 3 cycles | 3.0 | sign-off bench, `workload` (t21) | met |
+| MBIST run | under 50,000 cycles | 5,162 | sign-off bench, `mbist` (t21) | met |
+| A command between two AHB-Lite resets | carried out, behind a table clear or an MBIST run | carried out in 6 of 6 and 6 of 6 repetitions | sign-off bench, `resets` (t21) | met |
+| STATUS busy after an AHB-Lite reset | 1 while a command from before the reset runs, then 0 until the next COMMAND write; no write waiting after a busy-0 read | never 0 and then 1, and no such wait, in 128 resets after a COMMAND and in the 12 repetitions above | sign-off bench, `resets` (t21) | met |
 | Slice setup, SS, all modes | 0 ps; no worse than +9.4 ps (3372ccf) | +12.1 ps | sign-off slack, slice (t19) | met |
 | Slice hold, SS and FF, all modes | 0 ps; no worse than +2.0 ps | +2.6 ps | sign-off slack, slice (t19) | met |
-| Top setup and hold, SS and FF, all modes | 0 ps; no worse than +4.9 ps and +2.3 ps | setup +9.3 ps, hold +11.9 ps | sign-off slack, top (t19) | met |
-| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps; no worse than +6.4 ps and +2.3 ps | setup +5.6 ps, hold +2.6 ps at worst | own checks, flat timing (t19) | passes; setup 0.8 ps short of +6.4 ps, on a header input path whose input delay counts from a register that flat timing picks differently (run record) |
-| Slice utilization | 63% | 63.9% after routing | own checks (t19) | met within the check's 62 to 69% |
-| SLVT share | at most 28% of cells | slice 10.0%, top 15.5% | own checks (t19) | met |
-| Static IR drop, top alone, per rail | 2% | VDD 1.93%, VSS 1.57% | sign-off ir, top (t19) | met |
-| Static IR drop, slice + top, per rail | 3% | VDD 2.88%, VSS 2.48% | own checks (t19) | met |
-| Scan chains | at most 1,500 flops | slice 838, spine 1,149 | own checks, scan-sim (t19) | met |
-| Chip cells as placed | about 310,000 | 246,858 standard cells (top 62,646, each slice 46,053) and 48 SRAMs (G = 8) | own checks' cell counts (t19) | below; G kept at 8 (record "Choice of G from the first placements") |
-| Power, typical corner, workload | none; before and after | top 366.7 mW, leakage 0.19 mW; slice 85.07 mW, leakage 1.66 mW | sign-off power (t19; 3372ccf: top 368.7 mW, leakage 0.20 mW; slice 85.08 mW, leakage 1.65 mW) | estimate (SRAM views) |
-| Hold buffers at the top | at most 9,000, from 17,805 | 5,541 (10,070 before the recovery) | `make hold-classes` (t19) | met |
-| Hold buffers in the slice | fewer than 5,144 | 2,989 | `make hold-classes` (t19) | met |
-| Flow timing against sign-off's | 95% of the 100 worst endpoints of each mode and corner within 5 ps | slice 87.8%, top 99.7% | `make correlate` (t19) | met at the top; not at the slice, where every miss is an output port's setup (run record "Hold buffers with the kit's delay cells, and the slice's hold ECO") |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks), top PASS (30 checks); function checks passed again with the current testbench | `make signoff SIGNOFF_ARGS=--record`, run by its steps (t19); release 1.0 passed with `--release` at 858a7d0 | met at both levels |
+| Top setup and hold, SS and FF, all modes | 0 ps; no worse than +4.9 ps and +2.3 ps | setup +10.0 ps, hold +12.0 ps | sign-off slack, top (t21) | met |
+| Flat timing across both levels, func, mbist and shift, SS and FF | 0 ps; no worse than +6.4 ps and +2.3 ps | setup +11.0 ps, hold +2.6 ps at worst | own checks, flat timing (t21) | met |
+| Slice utilization | 63% | 63.9% after routing | own checks (t21) | met within the check's 62 to 69% |
+| SLVT share | at most 28% of cells | slice 10.0%, top 15.6% | own checks (t21) | met |
+| Static IR drop, top alone, per rail | 2% | VDD 1.55%, VSS 1.41% | sign-off ir, top (t21) | met |
+| Static IR drop, slice + top, per rail | 3% | VDD 2.50%, VSS 2.33% | own checks (t21) | met |
+| Scan chains | at most 1,500 flops | slice 838, spine 1,149 | own checks, scan-sim (t21) | met |
+| Chip cells as placed | about 310,000 | 247,638 standard cells (top 63,426, each slice 46,053) and 48 SRAMs (G = 8) | own checks' cell counts (t21) | below; G kept at 8 (record "Choice of G from the first placements") |
+| Power, typical corner, workload | none; before and after | top 366.6 mW, leakage 0.19 mW; slice 85.07 mW, leakage 1.66 mW | sign-off power (top t21, slice t19; 3372ccf: top 368.7 mW, leakage 0.20 mW; slice 85.08 mW, leakage 1.65 mW) | estimate (SRAM views) |
+| Hold buffers at the top | at most 9,000, from 17,805 | 6,076 (9,756 before the recovery) | `make hold-classes` (t21) | met |
+| Hold buffers in the slice | fewer than 5,144 | 2,989 | `make hold-classes` (t21) | met |
+| Flow timing against sign-off's | 95% of the 100 worst endpoints of each mode and corner within 5 ps | slice 87.8%, top 99.9% | `make correlate` (t21) | met at the top; not at the slice, where every miss is an output port's setup (run record "Hold buffers with the kit's delay cells, and the slice's hold ECO") |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks, at the current RTL on t17's layout); top 29 of 30 checks in its whole run, with `levels` failed on the slice's earlier report, and `levels` passed alone after the slice's run | `signoff run ... --record` of each level (t21); release 1.0 passed with `--release` at 858a7d0 | open at the top: a whole run after the slice's is to be made |
 
 ## What is closed and what is open
 
@@ -126,10 +136,6 @@ Closed:
 - The hand-off views of both levels (`make handoff`), each read back into
   the tool that uses it, the integration notes (doc/integration.rst) and
   the test description (doc/test.rst).
-- CI runs in about half an hour (1,197 s on a clean clone of df75a60
-  alone on the machine, 1,572 s on one of 3372ccf beside a whole sign-off,
-  run record "CI in about half an hour"). Sign-off's slack, constraint
-  audits and routing check of the routed top stay in `make signoff`.
 - The top's hold buffers, by the clock plan that puts the input port
   registers ahead of the mean within sign-off's 37 ps window: 17,408
   against the release's 20,308, with setup at SS going from +2.6 ps to
@@ -142,34 +148,37 @@ Closed:
   budget for each pin from the spine's share on the routed top, and the top
   built around it passes the whole sign-off and flat timing at 3372ccf
   (run record "Whole sign-off with the slice budgets from the routed top").
-- Hold buffers: 5,541 at the top (from 17,805 at 3372ccf) and 2,989 in
+- Hold buffers: 6,076 at the top (from 17,805 at 3372ccf) and 2,989 in
   the slice (from 5,144), counted by class before and after the recovery
   (`make hold-classes`); the top's input port paths' hold against what
   their buffers give (`make input-hold`). The top's sign-off slack is
-  +9.3 ps and +11.9 ps, against +4.9 and +2.3 at 3372ccf.
-- STATUS after an AHB-Lite reset: busy reads 0 from the first cycle after
-  the release until the next COMMAND write, and no write waits meanwhile,
-  tested by the bench's `resets` run (interface specification, section
-  Resets; run record "STATUS busy after an AHB-Lite reset, and the top
-  rebuilt around it").
+  +10.0 ps and +12.0 ps, against +4.9 and +2.3 at 3372ccf.
+- Table commands and AHB-Lite resets: a command whose COMMAND write has
+  completed is carried out whatever AHB-Lite resets follow, and STATUS busy
+  reads 1 after a reset while the core side still carries out a command
+  from before it, then 0 until the next COMMAND write, tested by the
+  bench's `resets` run with commands written between two resets behind a
+  table clear and behind an MBIST run (interface specification, section
+  Resets; run record "A table command between two AHB-Lite resets, and the
+  top rebuilt around the mend").
 - The top's placement slack: -22.8 ps against CI's -37 ps bar, so
   signoff/pending is empty (causes in run record "Placement slack at the
   top, at its cause").
 
 Open:
 
+- SIGNOFF PASS of the top in one whole run. The whole run of t21 failed
+  only `levels`, since it read the slice's report of t19, and `levels`
+  passed alone after the slice's run at the current RTL.
 - Release 1.1: `make release` from a clean checkout, with the hand-off
-  views of t19. The whole sign-off of t19 ran in the working build folder,
-  by the steps of `make signoff`, and its function checks were run again
-  after the testbench gained its AHB-Lite reset test.
-- Flat timing's setup reads +5.6 ps, 0.8 ps short of the +6.4 ps of
-  3372ccf, on the header input path `hdr1_data[350]` to
-  `u_south1.out_payload[350]`. Sign-off reads that path at +9.3 ps: flat
-  timing counts its input delay from another register's clock arrival.
-- An AHB-Lite reset right behind a command that waits on the core side for
-  one copied before an earlier AHB-Lite reset can lose that command
-  (interface specification, section Resets). The design is unchanged
-  there.
+  views of t21. The whole sign-off runs of t21 ran in the working build
+  folder.
+- The testbench runs at the rated clocks only. The reset length that the
+  interface specification (section Resets) gives for a slow `core_clk` was
+  checked only in a simulation of the AHB-Lite target and command engine
+  that is not part of the project, and the reset order at power-up that
+  keeps the power-up content of staging and COMMAND from being carried out
+  rests on reasoning from the RTL.
 - The stages between routing and fill time on the layout tool's
   extraction, which differs from sign-off's on long spine wires and on a
   slice clock branch; the slice's hold ECO and the top's timing ECO on
@@ -178,10 +187,12 @@ Open:
   endpoints, short of 95%: every miss is an output port's setup (run
   records "Flow timing against sign-off's" and "Hold buffers with the
   kit's delay cells, and the slice's hold ECO").
-- CI's last rehearsal, on a clean clone of b51fda7 alone on the machine,
-  passed all 20 steps in 2,308 s, over the half hour of run record "CI in
-  about half an hour" (run record "STATUS busy after an AHB-Lite reset,
-  and the top rebuilt around it").
+- CI takes longer than the half hour that the requirements aim at: a
+  rehearsal on a clean clone of 6989e26, with an empty build folder and an
+  empty home folder, passed all 20 steps in 2,076 s, with the top's whole
+  sign-off of t21 running beside it on the same 15 cores (run record "A
+  table command between two AHB-Lite resets, and the top rebuilt around the
+  mend").
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
 
@@ -194,7 +205,7 @@ folder elsewhere; everything in it is rebuilt from the committed files.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage at each level, both levels through detailed routing, the floorplan checks, placement slack and the early sign-off check of each level, sign-off's layout, constraint and slack checks of the slice, sign-off's placement, macro and grid checks of the top, the routing check of each level, flat timing of both levels in every mode at SS and FF, and the equivalence proofs of the routed netlists (about half an hour, run record "CI in about half an hour") |
+| `make ci` | the test command: lock, design, bench, mutants and coverage at each level, both levels through detailed routing, the floorplan checks, placement slack and the early sign-off check of each level, sign-off's layout, constraint and slack checks of the slice, sign-off's placement, macro and grid checks of the top, the routing check of each level, flat timing of both levels in every mode at SS and FF, and the equivalence proofs of the routed netlists |
 | `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own checks (`own-checks`, `scan-sim`, `reset-sim`) |
 | `make release` | as `make signoff`, with each level's run under sign-off's release bars (every check, nothing open), then `make handoff` (about 3 hours) |
 | `make PORT_SKEW=0 ...` | builds the top without the clock plan for its input port registers, as in release 1.0 |
