@@ -581,7 +581,8 @@ $(TOP)/handoff.read_back: $(call handoff_views,ermenek_gw) $(HANDOFF_TOP)/bumps.
 # The read-back on copies of the slice's views with one view broken must fail on that view
 HANDOFF_BROKEN := $(BUILD)/handoff_broken
 HANDOFF_BREAKS := layout:'layout build/' abstract:'abstract build/' timing:'timing view build/' netlist:'netlist build/' \
-  parasitics:'parasitics build/' chains:'scan chain order:' constraints:'reads or names a file'
+  parasitics:'parasitics build/' parasitics_net:'drivers with a load without parasitics' chains:'scan chain order:' \
+  constraints:'reads or names a file'
 handoff-broken: $(SLICE)/handoff.read_back
 	@rm -rf $(HANDOFF_BROKEN)
 	@mkdir -p $(HANDOFF_BROKEN)/logs

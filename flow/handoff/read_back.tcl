@@ -87,19 +87,64 @@ if {$::env(READBACK_PART) eq "constraints"} {
   exit 0
 }
 
-# Parasitics of the corner, which must reach every driver
+# Loads of a driver, a port or a pin: input pins and output ports on its net
+proc driver_loads {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    set pin [sta::get_port_pin $port]
+  } else {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      fail "parasitics: the unannotated driver $name is neither a port nor a pin"
+    }
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return 0
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+}
+
+# Parasitics of the corner, which must reach every driver with a load. A
+# driver that nothing reads, such as an input left unread, has no wire, so
+# the extraction writes no net for it; it is named in the log.
 set corner $::env(READBACK_CORNER)
 set spef [require_file $folder/${level}_$corner.spef]
 read_view "parasitics $spef" [list read_spef $spef]
-set report [read_view "parasitics $spef" {report_parasitic_annotation}]
+set report [read_view "parasitics $spef" {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
   fail "parasitics $spef: no annotation count"
 }
-if {$unannotated || $partial} {
-  fail "parasitics $spef: $unannotated drivers without parasitics, $partial in part"
+# The unannotated drivers follow their count, a name a line
+set unloaded {}
+set loaded {}
+set listing 0
+foreach line [split $report \n] {
+  if {[regexp {Found \d+ unannotated drivers} $line]} {
+    set listing 1
+  } elseif {[regexp {Found \d+ partially unannotated drivers} $line]} {
+    set listing 0
+  } elseif {$listing && [string trim $line] ne ""} {
+    set driver [string trim $line]
+    if {[driver_loads $driver]} {
+      lappend loaded $driver
+    } else {
+      lappend unloaded $driver
+    }
+  }
 }
-puts "read-back: $spef reaches every driver"
+if {[llength $loaded] + [llength $unloaded] != $unannotated} {
+  fail "parasitics $spef: $unannotated unannotated drivers counted, [expr {[llength $loaded] + [llength $unloaded]}] named"
+}
+if {[llength $loaded] || $partial} {
+  fail "parasitics $spef: [llength $loaded] drivers with a load without parasitics ([join [lrange $loaded 0 2] {, }]), $partial in part"
+}
+if {[llength $unloaded]} {
+  puts "read-back: $spef has no net for [llength $unloaded] drivers without a load: [join $unloaded {, }]"
+}
+puts "read-back: $spef reaches every driver with a load"
 
 # Timing view of the corner. The timer warns of each output without an arc,
 # and only the outputs that the netlist ties to a constant may lack one.

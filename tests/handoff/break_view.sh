@@ -40,6 +40,10 @@ case $view in
     half "$level.v" | replace "$level.v" ;;
   parasitics)
     half "${level}_typical.spef" | replace "${level}_typical.spef" ;;
+  parasitics_net)
+    # Leave out the first net of the parasitics, whole
+    awk '!done && /^\*D_NET / {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' \
+      "$folder/${level}_typical.spef" | replace "${level}_typical.spef" ;;
   chains)
     # Leave out the last flop of the first chain
     awk 'NR == FNR {if ($1 == "0") last = FNR; next} FNR != last' "$folder/$level.scan_chains.txt" \
