@@ -7,12 +7,9 @@ Ermenek-GW is delivered as one hard block, ``ermenek_gw``, of 439.776 by
 the top as one block, connect its signal pins on the edges of the die, and feed its
 supply through the bumps on M9. The slice's views are delivered too, because
 the top's views and flat timing are built from them. The views described here
-come from the routed slice of run r15 and the routed top of run t6, the
-layouts of release 1.0; the mean clock arrivals below are those of t5. The
-flow now builds the top with a clock plan for its input port registers
-(run e3, signed off but not released): its pins, outline, slice views and
-supply are those of t6, and its timing and power figures are in run record
-"Whole sign-off with the clock plan as the default".
+come from the routed slice of run t19 and the routed top of run t21, the
+layouts of release 1.1 (commit 8b25c97). The timing, power and drop figures
+below come from release 1.1's sign-off of these layouts.
 
 Hand-off views
 --------------
@@ -139,7 +136,7 @@ which is held by case analysis in mbist and shift. Their wires are bounded to
 one core period (740.7 ps) with hold unchecked, as are ``scan_in`` and
 ``scan_out`` in func and mbist.
 
-.. list-table:: Mean clock arrival at the top's registers, sign-off of t5
+.. list-table:: Mean clock arrival at the top's registers, sign-off of t21
    :header-rows: 1
 
    * - Clock
@@ -147,29 +144,23 @@ one core period (740.7 ps) with hold unchecked, as are ``scan_in`` and
      - typical
      - FF
    * - ``core_clk``
-     - 433 ps
-     - 343 ps
-     - 296 ps
+     - 424 ps
+     - 336 ps
+     - 290 ps
    * - ``hclk``
-     - 124 ps
-     - 96 ps
-     - 82 ps
+     - 142 ps
+     - 111 ps
+     - 95 ps
    * - ``scan_clk``
-     - 540 ps
-     - 403 ps
-     - 330 ps
+     - 557 ps
+     - 412 ps
+     - 334 ps
 
 Slice budgets
 ~~~~~~~~~~~~~
 
 The slice ports are timed to ``core_clk`` from the mean arrival in the
-slice, with the same driver. In release 1.0 (commit 858a7d0) the slice is
-signed off against the class budgets of the implementation plan, section
-Slice port budgets, set before routing, and the spine's shares on the
-routed top exceed all of them but that of ``rst_n``; flat timing across
-both levels passes there.
-
-Since commit 3372ccf the slice is laid out and signed off against a
+slice, with the same driver. The slice is laid out and signed off against a
 budget for each pin, taken from the spine's share on the routed top e3 with
 6.3 ps of margin and never below the class budget (implementation plan,
 section Slice port budgets), and each output against the load that it
@@ -314,9 +305,9 @@ checkerboard (128 VDD, 127 VSS). The first pad is VDD at (9.888, 22.980) um,
 and the nearest pads of one net are 42.4 um apart. ``bumps.csv`` lists all
 pads. Each pad feeds the M9 straps of its net that lie under it.
 
-Sign-off of t6 gives 368.5 mW on the workload at the typical corner, so each
-rail carries about 526 mA at 0.70 V. Each slice takes 85.16 mW (about
-122 mA) and the spine 27.5 mW (about 39 mA). These figures rest on the SRAMs'
+Sign-off of t21 gives 366.6 mW on the workload at the typical corner, so each
+rail carries about 524 mA at 0.70 V. Each slice takes 85.07 mW (about
+122 mA) and the spine 26.3 mW (about 38 mA). These figures rest on the SRAMs'
 typical-only views and are estimates.
 
 The drops of the two levels add, so the 3% per rail is shared as 1.0% in the
@@ -329,18 +320,18 @@ slice and 2.0% at the top.
      - Limit
      - VDD
      - VSS
-   * - ``gw_slice``, sign-off of r15
+   * - ``gw_slice``, sign-off of t19
      - 1.0%
-     - 0.58%
-     - 0.56%
-   * - ``ermenek_gw``, sign-off of t6
+     - 0.95%
+     - 0.92%
+   * - ``ermenek_gw``, sign-off of t21
      - 2.0%
-     - 1.49%
-     - 1.35%
+     - 1.55%
+     - 1.41%
    * - sum of both levels
      - 3%
-     - 2.08%
-     - 1.92%
+     - 2.50%
+     - 2.33%
 
 Power grid
 ~~~~~~~~~~
@@ -418,14 +409,12 @@ tape-out.
 What stays open
 ---------------
 
-* Both levels are signed off in release 1.0 (commit 858a7d0), under
-  sign-off's release bars, on the layouts of runs r15 and t6 (run record
-  "Release 1.0"), with +2.6 ps of setup and +6.4 ps of hold at the top. The
+* Both levels are signed off in release 1.1 (commit 8b25c97), under
+  sign-off's release bars, on the layouts of runs t19 and t21 (run record
+  "Release 1.1"), with +10.0 ps of setup and +12.0 ps of hold at the top.
+  Flat timing across both levels passes in all three modes at SS and FF on
+  these layouts, at +11.0 ps of setup and +2.6 ps of hold at worst. The
   views of ``make handoff`` at that commit are the ones described here.
-* In release 1.0 the slice budgets are the plan's class budgets, and the
-  spine's shares on the routed top exceed all of them but that of
-  ``rst_n``. Flat timing across both levels passes in all three modes at SS
-  and FF on t6. The budgets for each pin (above) came after the release.
 * The timing views model the functional mode only. Time MBIST and shift with
   the netlists, the parasitics and the SDC of the mode.
 * The SRAM views are models of the kit, as above.

@@ -1,11 +1,11 @@
 Ermenek-GW test description
 ===========================
 
-Ermenek-GW has full scan and a memory BIST. All 53,192 flops of the four
+Ermenek-GW has full scan and a memory BIST. All 53,197 flops of the four
 slices and the spine are scan flops on 60 chains, and one MBIST controller in
 the spine tests the 48 SRAMs at the core clock through a collar beside each
-SRAM. The figures come from the routed slice of run r15 and the routed top of
-run t6.
+SRAM. The figures come from the routed slice of run t19 and the routed top of
+run t21, the layouts of release 1.1.
 
 Pins and modes
 --------------
@@ -63,9 +63,9 @@ The clock muxes ``u_core_clock_mux`` and ``u_bus_clock_mux`` are an inverter
 and an AO22 cell each, so they are not glitch-free. Change ``test_mode`` only
 while the clocks are stopped or both resets are asserted. In shift, nine BUFx4
 cells delay ``scan_clk`` into the bus mux, because the ``hclk`` tree is about
-320 ps shorter than the core tree at SS. All 265 clock gates (61 in each
-slice, 21 in the spine) are ICG cells with the test enable on ``scan_en``, so
-the registers behind them shift.
+280 ps shorter than the core tree at SS (mean arrivals of t21). All 265 clock
+gates (61 in each slice, 21 in the spine) are ICG cells with the test enable
+on ``scan_en``, so the registers behind them shift.
 
 Scan chains
 -----------
@@ -86,17 +86,17 @@ and polarity of each chain are handed off beside the netlists
      - slice N
      - 838, 830
      - no
-   * - 48 to 52, 54 to 57
+   * - 48 to 50, 52 to 54, 56, 57
      - spine, ``core_clk``
      - 1,148
      - no
-   * - 53, 58
+   * - 51, 55, 58
      - spine, ``core_clk``
      - 1,149
      - yes
    * - 59
      - spine, ``hclk`` flops only
-     - 370
+     - 374
      - no
 
 #. The flops are stitched by location after the first global placement, in
@@ -109,17 +109,17 @@ and polarity of each chain are handed off beside the netlists
    order of the placement.
 #. Chain 59 holds the ``hclk`` flops alone, so no chain crosses between the
    clock trees.
-#. No chain ends on a synchronizer's first stage. The stitch marks 278 spine
+#. No chain ends on a synchronizer's first stage. The stitch marks 279 spine
    flops fed from ``core_rst_n``, ``mbist_mode``, ``ahb_hresetn`` or the other
    domain, and moves another flop to the end of a chain that would end on one.
    The slice has no synchronizer.
 
 You shift at up to 100 MHz (``scan_clk`` of 10 ns, uncertainty 22 ps for
 setup and 8 ps for hold). In shift each port has a budget of 4 ns from the
-mean ``scan_clk`` arrival at the registers (518 ps at SS in t6). Shift
-timing passes with +5.51 ns of setup and +7.0 ps of hold in the slice
-(sign-off of r15), +5.23 ns and +6.4 ps at the top (sign-off of t6), and
-+5.2 ns and +8.4 ps flat across both levels (t6).
+mean ``scan_clk`` arrival at the registers (557 ps at SS in t21). Shift
+timing passes with +5.51 ns of setup and +2.6 ps of hold in the slice
+(sign-off of t19), +5.22 ns and +12.0 ps at the top (sign-off of t21), and
++5.22 ns and +2.6 ps flat across both levels (t21).
 
 MBIST
 -----
@@ -171,9 +171,9 @@ Results
 
    * - Run
      - Result
-   * - scan flush, ``gw_slice`` routed in r15
+   * - scan flush, ``gw_slice`` routed in t19
      - 12 of 12 chains of the lengths and polarity ordered
-   * - scan flush, ``ermenek_gw`` routed in t6, four slices
+   * - scan flush, ``ermenek_gw`` routed in t21, four slices
      - 60 of 60 chains as ordered
    * - scan flush on copies with one flop bypassed
      - fails on slice chain 5 and spine chain 50 alone
@@ -188,7 +188,7 @@ Results
 The flush shifts a separate pattern into each chain, in the four-state
 simulator on the netlists without timing, from unknown state with the
 functional clocks held low. The MBIST runs are part of the testbench, which
-sign-off of t6 passed on the RTL and on the synthesized and routed netlists.
+sign-off of t21 passed on the RTL and on the synthesized and routed netlists.
 
 No ATPG patterns were generated, so there is no stuck-at or transition fault
 coverage. Capture (``test_mode`` high, ``scan_en`` low) was neither
