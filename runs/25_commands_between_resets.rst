@@ -156,8 +156,9 @@ every figure as in t19::
 
     PASS  levels       1 of 1 items passed, 61 s
 
-No whole run of the top followed it, so the top has no SIGNOFF PASS from
-one whole run at this RTL.
+No whole run of the top followed it here. The top's whole run after the
+slice's, at this RTL and on these layouts, is in run record "Release 1.1",
+and passed.
 
 The top's figures from its whole run::
 
@@ -221,11 +222,11 @@ What failed or went unchecked
 - The whole sign-off of t20 failed electrical on the clock mux select net,
   and was stopped before its last seven checks. t21 mends it by a stage on
   the routed database.
-- The slice's sign-off was not run again, since its netlist and layout did
-  not change. Its figures are those of t19.
+- The slice was not laid out again, since its netlist did not change. Its
+  figures are those of t19.
 - The bench runs at the rated clocks only. The reset length for a slow
   ``core_clk`` was checked only in the simulation of the target and engine
   above, which is not part of the project, and the reset order at power-up
   rests on reasoning from the RTL alone.
-- ``make release`` from a clean checkout was not run, and the hand-off
-  views of t21 were not built.
+- ``make release`` was not run here, and the hand-off views of t21 were
+  not built; both are in run record "Release 1.1".

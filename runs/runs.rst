@@ -584,7 +584,7 @@ the SRAMs' typical-only views are estimates.
      - not read
      - 0
      - 46,053
-     - 24_ahb_reset_busy
+     - 24_ahb_reset_busy, 26_release
    * - t19
      - cd96454
      - top
@@ -617,4 +617,4 @@ the SRAMs' typical-only views are estimates.
      - not read
      - 0
      - 63,426
-     - 25_commands_between_resets
+     - 25_commands_between_resets, 26_release

@@ -12,24 +12,25 @@ writes and MBIST results, and the MBIST controller.
 
 ![Routed top level: four slices beside the spine](doc/images/ermenek_gw_routed.png)
 
-**Release 1.1 is not made yet.** The layouts of main are those of run t21,
-built at commit 6989e26: the top laid out again from synthesis after the
-command crossing's mend of 7dabe86, which keeps STATUS busy high after an
-AHB-Lite reset while the core side still carries out a command (interface
-specification, section Resets), with one driver sized up by the slew sizing
-stage on the routed top. The slice's RTL, netlist and layout are those of
-t17. The top's whole sign-off of t21 (`signoff run
-signoff/ermenek_gw.toml --record`) passed 29 checks and failed one,
-`levels`, because the slice's report that it read came from before the RTL
-change, and sign-off counts every RTL file among the slice's inputs. The
-slice's whole sign-off then ran again at this RTL (SIGNOFF PASS, 28
-checks, every figure as in t19), and the top's `levels` check, run alone
-after it, passed (run record "A table command between two AHB-Lite resets,
-and the top rebuilt around the mend"). A whole run of the top after the slice's is still to be made.
-runs/signoff.csv holds both levels' figures from these `--record` runs. The
-release run, `make release` once from a clean checkout with an empty build
-folder and an empty home folder, has not been made, and the hand-off views
-of t21 have not been built.
+**Release 1.1 is commit 8b25c97.** Its layouts are those of runs t19 (slice) and t21
+(top): the top laid out again from synthesis after the command crossing's
+mend of 7dabe86, which keeps STATUS busy high after an AHB-Lite reset while
+the core side still carries out a command (interface specification, section
+Resets), with one driver sized up by the slew sizing stage on the routed
+top. A clean clone of 798b4f8, with an empty build folder and an empty home
+folder, rebuilt both levels from synthesis to GDS in 18 minutes, byte for
+byte as t19 and t21, and proved them equal to the RTL. `make release`
+in that clone at 8b25c97 then ended in SIGNOFF PASS under sign-off's release
+bars at both levels (slice 29 checks, top 31 checks), passed the project's
+14 own checks and the scan shift and reset simulations, and read back every
+hand-off view, which the run at 798b4f8 had built (run record "Release
+1.1"). An earlier `make
+release` in the same clone at 798b4f8 passed the same sign-off runs and
+checks and failed only the top's hand-off read-back, on the unread input
+`ahb_htrans[0]`, which has no wire and so no parasitics. 8b25c97 mends the
+read-back and changes nothing that the layout or sign-off reads.
+runs/signoff.csv holds the figures of the `--record` runs of t21 and of the
+slice at this RTL, which both release runs measured again.
 
 **Release 1.0 is commit 858a7d0.** From a clean checkout of it, with an
 empty build folder and an empty home folder, `make release` rebuilt both
@@ -84,7 +85,9 @@ table command between two AHB-Lite resets, and the top rebuilt around the
 mend". The slice's layout is that of t17. Its whole sign-off ran again at
 the current RTL and gave every figure of t19 (run record "STATUS busy after
 an AHB-Lite reset, and the top rebuilt around it"), so the slice's rows name
-t19. Release 1.0's are in run record "Release 1.0". Every
+t19. The release runs of 798b4f8 and 8b25c97 measured the same figures on
+the same layouts (run record "Release 1.1"). Release 1.0's are in run
+record "Release 1.0". Every
 figure that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Limit | Measured | Source | State |
@@ -108,12 +111,16 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 | Hold buffers at the top | at most 9,000, from 17,805 | 6,076 (9,756 before the recovery) | `make hold-classes` (t21) | met |
 | Hold buffers in the slice | fewer than 5,144 | 2,989 | `make hold-classes` (t21) | met |
 | Flow timing against sign-off's | 95% of the 100 worst endpoints of each mode and corner within 5 ps | slice 87.8%, top 99.9% | `make correlate` (t21) | met at the top; not at the slice, where every miss is an output port's setup (run record "Hold buffers with the kit's delay cells, and the slice's hold ECO") |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks, at the current RTL on t17's layout); top 29 of 30 checks in its whole run, with `levels` failed on the slice's earlier report, and `levels` passed alone after the slice's run | `signoff run ... --record` of each level (t21); release 1.0 passed with `--release` at 858a7d0 | open at the top: a whole run after the slice's is to be made |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (29 checks), top PASS (31 checks), each in one whole run under the release bars | `make release` at 8b25c97 (release 1.1) and at 798b4f8 | met |
 
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.1: `make release` at 8b25c97 in a clean clone whose build
+  folder the same flow had filled from empty at 798b4f8, with both levels'
+  whole sign-off under the release bars, the own checks, the simulations
+  and the hand-off views of t19 and t21 (run record "Release 1.1").
 - Release 1.0: `make release` from a clean checkout at 858a7d0, with both
   levels' whole sign-off under the release bars, the own checks, the
   simulations and the hand-off views (run record "Release 1.0").
@@ -161,18 +168,14 @@ Closed:
   table clear and behind an MBIST run (interface specification, section
   Resets; run record "A table command between two AHB-Lite resets, and the
   top rebuilt around the mend").
+- CI within the half hour that the requirements aim at: CI's run of
+  798b4f8, on a clean checkout of main on this machine, passed in 1,519 s.
 - The top's placement slack: -22.8 ps against CI's -37 ps bar, so
   signoff/pending is empty (causes in run record "Placement slack at the
   top, at its cause").
 
 Open:
 
-- SIGNOFF PASS of the top in one whole run. The whole run of t21 failed
-  only `levels`, since it read the slice's report of t19, and `levels`
-  passed alone after the slice's run at the current RTL.
-- Release 1.1: `make release` from a clean checkout, with the hand-off
-  views of t21. The whole sign-off runs of t21 ran in the working build
-  folder.
 - The testbench runs at the rated clocks only. The reset length that the
   interface specification (section Resets) gives for a slow `core_clk` was
   checked only in a simulation of the AHB-Lite target and command engine
@@ -187,12 +190,6 @@ Open:
   endpoints, short of 95%: every miss is an output port's setup (run
   records "Flow timing against sign-off's" and "Hold buffers with the
   kit's delay cells, and the slice's hold ECO").
-- CI takes longer than the half hour that the requirements aim at: a
-  rehearsal on a clean clone of 6989e26, with an empty build folder and an
-  empty home folder, passed all 20 steps in 2,076 s, with the top's whole
-  sign-off of t21 running beside it on the same 15 cores (run record "A
-  table command between two AHB-Lite resets, and the top rebuilt around the
-  mend").
 - The SRAMs have typical-only timing views and an abstract without layout,
   so their timing is an estimate and their cells are empty in the GDS.
 
